@@ -1,0 +1,171 @@
+Jesolo-URPF plan
+================
+
+Jesolo-URPF is the IPv4 unicast reverse-path forwarding checker of a 12.8 Tb/s line card. Four 800GbE ports each present one request per core cycle, and the block returns a pass or drop verdict for each, 15 cycles later, after walking a five-level trie of customer source prefixes and testing the ingress interface against the matching set's ECMP or feasible-path mask. IPv6 sources are checked in a sister block.
+
+The block is built as one top level, ``urpf_top``, and four instances of one hardened partition, ``urpf_lookup``, one for each port. Each partition keeps its own replica of the tables, so the four ports never compete for a memory. The top holds the route-update engine, the drop counters, the register ring slave and the retiming of the port buses. Both levels are closed on ASAP7 at 1.0 GHz.
+
+What is seen at the ports and registers is specified in the interface specification. This plan covers how it is built.
+
+Clocks, resets and modes
+------------------------
+
+=============  =============================================  ========  ========
+clock          domain                                         func      shift
+=============  =============================================  ========  ========
+``clk``        every lookup, update and counter register      1.000 ns  10.0 ns
+``ring_clk``   register ring slave only, asynchronous         5.000 ns  10.0 ns
+=============  =============================================  ========  ========
+
+There are two modes. In ``func`` both clocks run at speed. In ``shift`` the tester holds ``scan_en`` high and drives both clocks at 100 MHz on their own ports. Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. We time the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% derates early and late on cells and nets. The fakeram views are typical only, so the macros get 10%, and timing figures that rest on them are estimates.
+
+Both resets are synchronous and pipelined from their ports. ``rst_n`` passes two top stages, a third top register beside each partition and a fourth inside the partition. The top keeps its own copy of the fourth stage, and that copy gates the request valids and ``upd_ready``, so a request is never taken by a register that its partition still holds in reset. With *r* the first cycle in which ``rst_n`` is high, the first request looked up is the one in cycle *r* + 4, and the first update beat is taken in cycle *r* + 5 at the earliest. ``ring_rst_n`` passes two ``ring_clk`` stages.
+
+Each side of the ring crossing is cleared by its own reset and by a two-stage synchronized copy of the other domain's reset. These resets clear only the request and acknowledge registers and the ring side's access flags. The payload of the crossing is loaded when its request or acknowledge rises and is never reset, so a reset cannot change data that the other side is taking.
+
+Minimum reset lengths follow from what each reset must reach:
+
+- ``rst_n``: the core reset pipeline is 4 cycles deep, the ring side sees the core reset through a two-stage ``ring_clk`` synchronizer (up to 3 ring cycles, 15 ns), and an acknowledge already in flight needs one more ring cycle to settle. That is 4 + 15 + 5 = 24 core cycles, and we specify 32.
+- ``ring_rst_n``: 2 ring stages plus a packet of two flits in flight, 4 ring cycles, against the 3 core cycles that the core side needs to see it. We specify 8.
+
+Lookup partition
+----------------
+
+Tables
+~~~~~~
+
+================  ==============================  ==========================
+table             content                         macros
+================  ==============================  ==========================
+level 0           256 entries, by ``src[31:24]``   1 fakeram7_256x32
+levels 1 to 4     2,048 entries of 16 bits each   2 fakeram_256x64 per level
+ECMP masks        64 sets of 256 bits             1 fakeram7_64x256
+feasible masks    64 sets of 256 bits             1 fakeram7_64x256
+================  ==============================  ==========================
+
+The memory release withdraws the 256x128 shape that one level first used, so each deeper level is a pair of 256x64 banks with the same capacity. Entry *e* sits in row ``e[10:3]``, bank ``e[2]`` and slot ``e[1:0]``. A lookup reads one bank of the pair, so the other bank is idle in that cycle and latency is unchanged. Level-0 entries use bits 15:0 of the 32-bit word, because 256x32 is the narrowest 256-word shape of the release.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the request on the block port in cycle 0.
+
+=====  =================================================================================
+edge   stage
+=====  =================================================================================
+1      top input register
+2      partition input register; enable, mode and foreign interface classified; a commit
+       enters here; level-0 address presented
+3      level-0 read
+4      level-0 entry decoded, level-1 index (base plus ``src[23:18]``) registered
+5, 6   level-1 read of one bank; bank and slot select, overlay select, decode and 11-bit add
+       into the level-2 index
+7, 8   level 2
+9, 10  level 3
+11, 12 level 4, then the set index into the mask macro address
+13     ECMP or feasible row read
+14     256-to-1 mask select by the pre-decoded interface, verdict and events into the
+       partition output register
+15     top output register, verdict on the port in cycle 15
+=====  =================================================================================
+
+The latency is 15 cycles against the bound of 16. The spare cycle is kept for splitting the mask select if placed timing needs it. Lookups never stall, so the latency is the same for every request. Once a walk reaches a leaf, an empty or a malformed entry, the remaining levels are not read and the result is carried along.
+
+The level loop is the critical structure. From the bank macro's clock edge, the loop holds the macro's clock-to-output (218 ps typical, about 240 ps derated), an 8:1 select of 16 bits, the 2:1 overlay select, the type decode and an 11-bit add into the index register. Everything that does not depend on the macro output (the next source bits, the interface decode, the overlay compare) is prepared a stage early.
+
+Updates
+~~~~~~~
+
+Updates reach the tables through staging registers, one row for each of the eleven macros. The engine broadcasts each data word of a transaction as a staging write to all four partitions, which fills a 32-bit chunk of a staging row without touching any macro. On the last word of a clean transaction it sends the commit with an 11-bit mask of the staged macros.
+
+A commit never waits for a free slot. It enters the pipeline at edge 2 with whatever slot is there and travels with it, so every lookup ahead of it has read the old contents at every level, and every lookup behind it reads the new ones. When the commit reaches the stage at which a level's macros are addressed, that level's staged rows become an overlay: a later lookup of a staged row takes the staging register instead of the macro output.
+
+Each staged row is then written into its macro in the first cycle in which the lookup at that stage does not need the macro (no request, an unchecked request, a walk that has ended, the other bank, the other mask table) or reads exactly the staged row. Once written, the macro holds the new row and its overlay ends. The partition returns ``tbl_done`` when the commit has passed the mask stage and every staged row is written, and the engine holds the next transaction's first staging write until all four partitions have answered.
+
+A macro that is read in every cycle, and never at its staged row, cannot be written without taking a read away from a lookup. This happens only when a port presents checked requests in every cycle that all use that macro, for example a flood from one /8 at line rate while a transaction changes another level-0 row. The commit wait limit bounds it: when a row is still unwritten ``WAIT`` cycles after the commit entered (1,024 after reset, 0 for no limit), the next slot at edge 2 is forced. Its lookup reads no table, it writes every unwritten row as it passes, and a checked request in it passes with reason "not checked" and is counted. With ``WAIT`` at 0 no request is ever passed unchecked, and the engine then waits as long as the flood lasts.
+
+A core reset discards the staging registers, the commit in flight and its overlays. Rows already written stay, so a commit can be left partly applied, and software reloads the tables after every core reset before it sets the lookup enables.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+====================================================  =====  ===  ====================================
+port                                                  width  dir  function
+====================================================  =====  ===  ====================================
+``clk``, ``rst_n``, ``scan_en``                       1      in   clock, stage-3 core reset, shift
+``scan_in``, ``scan_out``                             4      i/o  four scan chains
+``port_id``                                           2      in   port number, tied at the top
+``cfg_enable``, ``cfg_wait_limit``                    1, 16  in   ENABLE bit and WAIT register
+``req_valid``, ``req_data``                           1, 64  in   request
+``vrd_valid``, ``vrd_data``                           1, 24  out  verdict
+``drop_valid``, ``drop_iif``                          1, 6   out  drop event and its counter row
+``err_foreign``, ``err_entry``, ``evt_forced``        1      out  one-cycle events
+``tbl_valid``, ``tbl_mem``, ``tbl_row``,              1, 4,  in   staging write
+``tbl_chunk``, ``tbl_data``                           8, 3,
+                                                      32
+``tbl_commit``, ``tbl_mask``                          1, 11  in   commit
+``tbl_done``                                          1      out  every staged row written
+====================================================  =====  ===  ====================================
+
+Every partition port is registered inside the partition and again in the top, so the wires between the levels belong to one full cycle.
+
+Top
+---
+
+Update engine and queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream is taken with a registered ``upd_ready`` into the 2048x39 queue. A queue word is the low 38 bits of a beat and a bit that is set when any of bits 63:38 is set, so the engine sees error 6 without storing the whole beat. The queue macro has one port, so a two-word buffer on each side lets reads and writes alternate when both wait, and each side then gets one word every two cycles.
+
+The engine checks each transaction as its words pass, broadcasts every data word as a staging write over the ``tbl`` bus, which has the same registered latency to every partition, and commits on the last word if the transaction was clean. A malformed transaction is never committed and is counted with its first error code. Its staging writes are harmless, because every committed row is written whole by its own transaction.
+
+Drop counters
+~~~~~~~~~~~~~
+
+Each port has 64 counters of 64 bits in one fakeregfile_64x64. Every drop event increments an 8-bit low count in flip-flops. A flusher visits one interface every cycle in turn, reads its row, adds the low count and writes the sum back, so each low count is flushed at least every 128 cycles, even with ring reads taking every other slot, and cannot overflow. A ring read takes one flusher slot and returns the row plus the low count. When it reads the row that the flusher writes back in the same cycle, it takes the sum being written and a low count of zero, because the regfile does not define a read during a write. After a core reset the unit writes zero to all 64 rows before it flushes.
+
+Register ring slave
+~~~~~~~~~~~~~~~~~~~
+
+Every flit passes the slave with one ring cycle of delay, and a request for this node is answered in place. A core register cannot be read within that cycle, since the crossing takes several ring cycles each way, so core accesses are split: a read starts the access and answers "pending", and the result lands in a ring-side holding register for a later read. Writes are posted into a one-entry buffer. The crossing is one four-phase request and acknowledge handshake with two-stage synchronizers each way.
+
+Memories
+--------
+
+=======================  =====  ==========================  ===========
+macro                    count  use                         area um2
+=======================  =====  ==========================  ===========
+fakeram7_256x32          4      level 0                     351 each
+fakeram_256x64           32     levels 1 to 4, two banks    702 each
+fakeram7_64x256          8      ECMP and feasible masks     1,556 each
+fakeram7_2048x39         1      update queue                3,387
+fakeregfile_64x64        4      drop counters               234
+=======================  =====  ==========================  ===========
+
+That is 11 macros in each partition and 5 at the top, 49 in all. Each macro is reached only through a wrapper, which holds chip enable and write enable low while ``scan_en`` is high. The kit's models OR each write into the old row, its regfile model has one port where the LEF and Liberty have two, and fakeram7_64x256 ships only a stub. Every macro therefore has the project's own behavioural model, written from its Liberty view with the LEF's pin names, with overwriting writes. A write cycle of an SRAM returns the old row. A regfile read of the row written in the same cycle returns all ones, which the design must never use. The same models serve RTL and netlist simulation.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan register. ASAP7's scan flip-flop has only an inverted output, and the flow maps plain flops to a cell that has no scan twin, so the flow swaps each flop for its scan version by script and stitches chains by location after placement. Each partition has four chains on ``clk``. The top has seven ``clk`` chains and one ``ring_clk`` chain. No chain crosses a clock domain, ends on a synchronizer's first stage or holds more than about 700 registers.
+
+Wide register banks with one write enable (the staging rows, the counter rows) are clocked through the clock-gate wrapper around the kit's ICG, whose test enable takes ``scan_en``.
+
+Floorplan
+---------
+
+The outlines are derived from the first synthesis: utilization is standard-cell area plus macro area over core area, 52% at the start. The partition is 1.5 high to 1 wide, and the block 3 wide to 1 high. Both outlines are fixed at RTL freeze.
+
+Partition. All pins are on the south edge. The level 1 and 2 pairs stand in a column on the west edge, mirrored so that their pins face east, and the level 3 and 4 pairs in a column on the east edge with pins facing west. Each pair is stacked, and its select and add logic lies in a strip along its pin edge. Level 0 stands near the south pins in the centre. The ECMP and feasible macros are stacked in the centre with their pins facing the mask-select strip and its staging registers. A walk runs north on the west, across, south on the east, then into the mask select and back to the south pins. Macros sit flush with the core edge, and the strips leave room for the hold buffers that every fakeram input needs.
+
+Block. The four partitions stand in one row on the south side, in port order, with 10 um channels between them, below the 12 um limit. A south band holds the port retiming registers and carries the ``tbl`` bus and the drop events. A west column holds the ring slave next to the ring pins, the update engine with the 2048x39 queue upright, and the four counter regfiles with their flush logic. No port bus crosses a channel.
+
+Power
+-----
+
+Partitions use M1 to M5, with M2 rails and M5 straps over cells and macros, and their supply pins on M5. The top routes signals to M7, and its M8 and M9 mesh, fed at the chip's bump points, reaches the partitions' M5 pins through M6 and M7. The 3% static IR-drop limit is split into 1.0% inside a partition and 2.0% in the top, because the drops of the two levels add. For the IR analysis each 256x64, 256x32 and 64x64 macro counts 1.2 mW, each 64x256 2.5 mW and the 2048x39 2 mW.
+
+Size
+----
+
+The planned size is about 22,000 placed cells per partition and 12,000 at the top, about 100,000 in all. ``IF_COUNT`` is the parameter that moves size most, and is set within 128 to 256 after the first synthesis to come nearest the plan.

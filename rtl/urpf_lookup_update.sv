@@ -1,0 +1,83 @@
+// Commit tracking for the lookup partition: overlays, drain state, forced commit and done.
+module urpf_lookup_update
+    import urpf_pkg::*;
+(
+    input  logic                   clk,
+    input  logic                   reset_n,
+    input  logic [5:0]             marker,       // commit at the address stage of levels 0 to 4 and the masks
+    input  logic [MACRO_COUNT-1:0] commit_mask,  // valid with marker[0]
+    input  logic [15:0]            wait_limit,
+    input  logic [MACRO_COUNT-1:0] drain,        // macro written in this cycle
+    output logic [MACRO_COUNT-1:0] overlay,      // staged row answers lookups in this cycle
+    output logic                   force_slot,   // next slot to enter is forced
+    output logic                   done
+);
+
+    logic [MACRO_COUNT-1:0] unwritten;
+    logic [MACRO_COUNT-1:0] overlay_active;
+    logic [MACRO_COUNT-1:0] unwritten_now;
+    logic [MACRO_COUNT-1:0] overlay_start;
+    logic [15:0]            timer;
+    logic                   timer_armed;
+    logic                   marker_passed;
+
+    // OVERLAY START PER LEVEL
+    assign unwritten_now = unwritten | (marker[0] ? commit_mask : '0);
+
+    always_comb begin
+        overlay_start = '0;
+        overlay_start[MACRO_LEVEL0] = marker[0];
+        for (int level = 1; level <= 4; level++) begin
+            overlay_start[2*level-1] = marker[level];
+            overlay_start[2*level] = marker[level];
+        end
+        overlay_start[MACRO_ECMP] = marker[5];
+        overlay_start[MACRO_FEASIBLE] = marker[5];
+    end
+
+    assign overlay = overlay_active | (overlay_start & unwritten_now);
+
+    // DRAIN STATE
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            unwritten <= '0;
+            overlay_active <= '0;
+        end else begin
+            unwritten <= unwritten_now & ~drain;
+            overlay_active <= overlay & ~drain;
+        end
+    end
+
+    // WAIT LIMIT
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            timer_armed <= 1'b0;
+        end else if (marker[0]) begin
+            timer_armed <= (wait_limit != 16'd0);
+        end else if (timer == 16'd1) begin
+            timer_armed <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (marker[0]) begin
+            timer <= wait_limit;
+        end else if (timer_armed) begin
+            timer <= timer - 16'd1;
+        end
+    end
+
+    assign force_slot = timer_armed & (timer == 16'd1) & (|unwritten);
+
+    // DONE
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            marker_passed <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            marker_passed <= (marker_passed | marker[5]) & ~(marker_passed & ~|unwritten);
+            done <= marker_passed & ~|unwritten;
+        end
+    end
+
+endmodule

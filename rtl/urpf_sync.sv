@@ -1,0 +1,26 @@
+// Two-stage synchronizer for one level signal from another clock domain.
+module urpf_sync #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [WIDTH-1:0] data_in,
+    output logic [WIDTH-1:0] data_out
+);
+
+    logic [WIDTH-1:0] sync_stage1;
+    logic [WIDTH-1:0] sync_stage2;
+
+    // Only the second stage is reset, so no gate sits in front of the first
+    always_ff @(posedge clk) begin
+        sync_stage1 <= data_in;
+        if (!rst_n) begin
+            sync_stage2 <= '0;
+        end else begin
+            sync_stage2 <= sync_stage1;
+        end
+    end
+
+    assign data_out = sync_stage2;
+
+endmodule

@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x64 = 1.2, fakeram7_256x32 = 1.2, fakeram7_64x256 = 2.5 }
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
