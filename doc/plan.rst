@@ -82,7 +82,7 @@ A commit never waits for a free slot. It enters the pipeline at edge 2 with what
 
 Each staged row is then written into its macro in the first cycle in which the lookup at that stage does not need the macro (no request, an unchecked request, a walk that has ended, the other bank, the other mask table) or reads exactly the staged row. Once written, the macro holds the new row and its overlay ends. The partition returns ``tbl_done`` when the commit has passed the mask stage and every staged row is written, and the engine holds the next transaction's first staging write until all four partitions have answered.
 
-A macro that is read in every cycle, and never at its staged row, cannot be written without taking a read away from a lookup. This happens only when a port presents checked requests in every cycle that all use that macro, for example a flood from one /8 at line rate while a transaction changes another level-0 row. The commit wait limit bounds it: when a row is still unwritten ``WAIT`` cycles after the commit entered (1,024 after reset, 0 for no limit), the next slot at edge 2 is forced. Its lookup reads no table, it writes every unwritten row as it passes, and a checked request in it passes with reason "not checked" and is counted. With ``WAIT`` at 0 no request is ever passed unchecked, and the engine then waits as long as the flood lasts.
+A macro that is read in every cycle, and never at its staged row, cannot be written without taking a read away from a lookup. This happens only when a port presents checked requests in every cycle that all use that macro, for example a flood from one /8 at line rate while a transaction changes another level-0 row. The commit wait limit bounds it: when a row is still unwritten ``WAIT`` cycles after the commit has passed the mask stage (1,024 after reset, 0 for no limit), the next slot at edge 2 is forced. The wait starts only there, so that every overlay is active and no slot is forced for a row that the commit has not reached yet. A forced slot writes only rows whose overlay is active, because a slot that wrote a later commit's row ahead of its commit would show that row to older lookups (a counterexample of the pipeline model). Its lookup reads no table, it writes every unwritten row as it passes, and a checked request in it passes with reason "not checked" and is counted. With ``WAIT`` at 0 no request is ever passed unchecked, and the engine then waits as long as the flood lasts.
 
 A core reset discards the staging registers, the commit in flight and its overlays. Rows already written stay, so a commit can be left partly applied, and software reloads the tables after every core reset before it sets the lookup enables.
 

@@ -49,10 +49,13 @@ module urpf_lookup_update
     end
 
     // WAIT LIMIT
+    // The wait starts once the marker has passed the mask stage, so that every
+    // overlay is active and a forced slot never costs a lookup for a row that
+    // would have drained on its own.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             timer_armed <= 1'b0;
-        end else if (marker[0]) begin
+        end else if (marker[5]) begin
             timer_armed <= (wait_limit != 16'd0);
         end else if (timer == 16'd1) begin
             timer_armed <= 1'b0;
@@ -60,7 +63,7 @@ module urpf_lookup_update
     end
 
     always_ff @(posedge clk) begin
-        if (marker[0]) begin
+        if (marker[5]) begin
             timer <= wait_limit;
         end else if (timer_armed) begin
             timer <= timer - 16'd1;
