@@ -150,7 +150,7 @@ Every lookup sees one whole table version: a request sees either every row of a 
 Commits and forced commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A commit takes effect at once. Its rows are held in staging registers, which answer every later lookup of those rows, until each row has been written into its macro in a cycle in which no lookup needs that macro, or in which the lookup reads that very row. When a row is still unwritten ``WAIT`` cycles (1,024 after reset, 0 for no limit) after the commit has passed the last table stage, 12 cycles after it entered, the next request to enter the partition gives up its table reads, and the unwritten rows are written in its place. If that request is checked, it passes with reason 5 (not checked) and the port's forced-commit count rises by one. If it is unchecked, it gets its usual verdict and nothing is counted. The next transaction starts only when every row of the current one is written in all four partitions.
+A commit takes effect at once. Its rows are held in staging registers, which answer every later lookup of those rows, until each row has been written into its macro in a cycle in which no lookup needs that macro, or in which the lookup reads that very row. When a row is still unwritten ``WAIT`` cycles (1,024 after reset, 0 for no limit) after the commit has passed the last table stage, 12 cycles after it entered, the next request to enter the partition gives up its table reads, and the unwritten rows are written in its place. ``WAIT`` is compared in every cycle, so a new value also applies to a commit that is already waiting. If that request is checked, it passes with reason 5 (not checked) and the port's forced-commit count rises by one. If it is unchecked, it gets its usual verdict and nothing is counted. The next transaction starts only when every row of the current one is written in all four partitions.
 
 Reset
 -----

@@ -17,8 +17,8 @@ module urpf_lookup_update
     logic [MACRO_COUNT-1:0] overlay_active;
     logic [MACRO_COUNT-1:0] unwritten_now;
     logic [MACRO_COUNT-1:0] overlay_start;
-    logic [15:0]            timer;
-    logic                   timer_armed;
+    logic [15:0]            age;
+    logic                   waiting;
     logic                   marker_passed;
 
     // OVERLAY START PER LEVEL
@@ -51,26 +51,27 @@ module urpf_lookup_update
     // WAIT LIMIT
     // The wait starts once the marker has passed the mask stage, so that every
     // overlay is active and a forced slot never costs a lookup for a row that
-    // would have drained on its own.
+    // would have drained on its own. The limit is compared in every cycle, so a
+    // new WAIT value also applies to a commit that is already waiting.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            timer_armed <= 1'b0;
+            waiting <= 1'b0;
         end else if (marker[5]) begin
-            timer_armed <= (wait_limit != 16'd0);
-        end else if (timer == 16'd1) begin
-            timer_armed <= 1'b0;
+            waiting <= 1'b1;
+        end else if (force_slot | ~|unwritten) begin
+            waiting <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (marker[5]) begin
-            timer <= wait_limit;
-        end else if (timer_armed) begin
-            timer <= timer - 16'd1;
+            age <= 16'd1;
+        end else if (waiting & (age != 16'hffff)) begin
+            age <= age + 16'd1;
         end
     end
 
-    assign force_slot = timer_armed & (timer == 16'd1) & (|unwritten);
+    assign force_slot = waiting & (wait_limit != 16'd0) & (age >= wait_limit) & (|unwritten);
 
     // DONE
     always_ff @(posedge clk) begin

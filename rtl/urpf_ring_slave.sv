@@ -84,9 +84,11 @@ module urpf_ring_slave
     end
 
     // SYNCHRONIZERS
+    // Not cleared by the ring reset, so that an access in the first ring cycle
+    // after a ring reset already sees the true core state
     urpf_sync u_core_reset_sync (
         .clk      (ring_clk),
-        .rst_n    (ring_reset_n),
+        .rst_n    (1'b1),
         .data_in  (core_reset_n),
         .data_out (core_ready)
     );

@@ -1,0 +1,33 @@
+include = "signoff/urpf_lookup.limits.toml"
+design = "designs/urpf_lookup.json"
+
+[files]
+synth = "build/urpf_lookup/results/asap7/urpf_lookup/base/1_2_yosys.v"
+odb = "build/urpf_lookup/results/asap7/urpf_lookup/base/6_final.odb"
+gds = "build/urpf_lookup/results/asap7/urpf_lookup/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/urpf_lookup.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/urpf_lookup.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and the chains are stitched by location after placement"

@@ -1,0 +1,41 @@
+include = "signoff/urpf_top.limits.toml"
+design = "designs/urpf_top.json"
+
+[files]
+synth = "build/urpf_top/results/asap7/urpf_top/base/1_2_yosys.v"
+odb = "build/urpf_top/results/asap7/urpf_top/base/6_final.odb"
+gds = "build/urpf_top/results/asap7/urpf_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/urpf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/urpf_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and the chains are stitched by location after placement"
