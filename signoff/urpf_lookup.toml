@@ -31,3 +31,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the chains are stitched by location after placement"
+
+# The bench runs the partition where it stands in the top, so the top's macros need their models too
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]

@@ -1,0 +1,35 @@
+# Jesolo-URPF build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BLOCK ?= urpf_lookup
+
+-include flow/Makefile.flow
+-include flow/Makefile.top
+-include flow/Makefile.model
+
+.PHONY: help ci test bench-top bench-lookup early-lookup early-top
+
+help:
+	@echo "make test          CI: model tests, sign-off function checks, partition placement, early checks"
+	@echo "make model         protocol model checks (outside CI)"
+	@echo "make place         partition through global placement (BLOCK=urpf_lookup)"
+	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
+
+# CI
+test ci:
+	python3 scripts/run_steps.py
+
+bench-top:
+	signoff run signoff/urpf_top.toml --only lock,design,bench --out build/signoff_bench_top
+
+bench-lookup:
+	signoff run signoff/urpf_lookup.toml --only lock,design,bench --out build/signoff_bench_lookup
+
+# Early sign-off of each level: constraints in every mode and corner before routing
+early-lookup: place
+	signoff run signoff/urpf_lookup.toml --early build/urpf_lookup/results/asap7/urpf_lookup/base/3_place.odb --out build/early_lookup
+
+early-top:
+	$(MAKE) BLOCK=urpf_top top-place
+	signoff run signoff/urpf_top.toml --early build/urpf_top/results/asap7/urpf_top/base/3_place.odb --out build/early_top
