@@ -31,5 +31,5 @@ early-lookup: place
 	signoff run signoff/urpf_lookup.toml --early build/urpf_lookup/results/asap7/urpf_lookup/base/3_place.odb --out build/early_lookup
 
 early-top:
-	$(MAKE) BLOCK=urpf_top top-place
+	$(MAKE) place-top
 	signoff run signoff/urpf_top.toml --early build/urpf_top/results/asap7/urpf_top/base/3_place.odb --out build/early_top

@@ -13,15 +13,18 @@ set_timing_derate -late 1.05
 set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
-set_timing_derate -cell_check -early 0.90 $macro_cells
+# Their setup and hold checks grow by 10% in both directions, since a smaller check would only help.
+set_timing_derate -cell_check -early 1.10 $macro_cells
 set_timing_derate -cell_check -late 1.10 $macro_cells
 
 # MODE
+# Shift mode holds the scan shift enable high.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
