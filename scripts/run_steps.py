@@ -7,9 +7,8 @@ from pathlib import Path
 
 STEPS = [
     ("model tests", "python3 -m pytest -q model"),
-    ("signoff lock", "signoff lock"),
-    ("partition function", "signoff run signoff/urpf_lookup.toml --only lock,design,bench,mutants --out build/ci/so_lookup"),
-    ("top function", "signoff run signoff/urpf_top.toml --only lock,design,bench,mutants --out build/ci/so_top"),
+    ("partition function", "signoff run signoff/urpf_lookup.toml --only lock,design,bench,coverage,mutants --out build/ci/so_lookup"),
+    ("top function", "signoff run signoff/urpf_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top"),
     ("partition placement", "make ci-place"),
     ("partition floorplan targets", "make check-floorplan"),
     ("partition early", "make early-lookup"),
