@@ -1,0 +1,57 @@
+# DESIGN
+export DESIGN_NAME = urpf_top
+export DESIGN_NICKNAME = urpf_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(URPF_RTL)
+export SDC_FILE = $(URPF_ROOT)/constraints/urpf_top.flow.sdc
+export LAYER_PARASITICS_FILE = $(URPF_ROOT)/flow/urpf_top/setup.tcl
+
+# MACROS
+# The lookup partitions come in as hardened views, so synthesis keeps urpf_lookup as a black box. Its RTL
+# stays in the file list for the black box's ports, and the partition's memories are read as Liberty
+# alone so that the unused wrappers elaborate.
+TOP_MACROS = fakeram7_2048x39 fakeregfile_64x64
+PARTITION_MACROS = fakeram7_256x32 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_PARTITION_LEF)
+export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS) $(PARTITION_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SYNTH_BLACKBOXES = urpf_lookup
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at SS. Repair sees SS for setup and FF for hold, each with its own partition view and
+# the memories' typical views.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_PARTITION_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_PARTITION_LIB_FAST)
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(URPF_ROOT)/flow/urpf_top/blackbox.tcl
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# FLOORPLAN
+# The outline follows the partition's size, so outline.tcl sets the die and core areas when the floorplan starts
+export PRE_FLOORPLAN_TCL = $(URPF_ROOT)/flow/urpf_top/outline.tcl
+export FOOTPRINT_TCL = $(URPF_ROOT)/flow/urpf_top/floorplan.tcl
+export PDN_TCL = $(URPF_ROOT)/flow/urpf_top/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(URPF_ROOT)/flow/urpf_top/place.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_top/clock.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

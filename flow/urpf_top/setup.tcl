@@ -1,0 +1,14 @@
+# PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and above, so estimate it at M5.
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# FLOW LIBRARY
+foreach library_file [lsort [glob $::env(URPF_ROOT)/flow/lib/*.tcl]] {
+  source $library_file
+}
