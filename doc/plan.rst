@@ -168,4 +168,21 @@ Partitions use M1 to M5, with M2 rails and M5 straps over cells and macros, and 
 Size
 ----
 
-The planned size is about 22,000 placed cells per partition and 12,000 at the top, about 100,000 in all. ``IF_COUNT`` is the parameter that moves size most, and is set within 128 to 256 after the first synthesis to come nearest the plan.
+The requirements estimated about 22,000 placed cells per partition and 12,000 at the top. The first placements (runs ``lookup-place-1`` and ``top-place-1``) measured these figures:
+
+==============  ==========  ========  ============  ==================
+level           planned     placed    flip-flops    cell area um2
+==============  ==========  ========  ============  ==================
+``urpf_lookup`` 22,000      8,054     2,090         1,073 (synthesis)
+``urpf_top``    12,000      22,449    4,259         3,413
+block           100,000     54,665    12,619
+==============  ==========  ========  ============  ==================
+
+The partition holds every function of the plan, so we correct its planned size to about 8,000 cells rather than add logic. Its flops are the staging rows (1,056), the pipeline and the port registers. The top is larger than planned because the drop counters keep an 8-bit low count for each of the 256 interfaces (2,048 flops), and because a quarter of its synthesized cells are buffers. ``IF_COUNT`` moves both figures the wrong way: 128 would halve the low counts and shrink the top toward 12,000, but it would also shrink the mask select and take the partitions further from their estimate, and the block total further from 100,000. We keep ``IF_COUNT`` at the planned 256, which gives every port 64 interfaces and the full mask width. The corrected plan is about 8,000 cells per partition and 22,000 at the top, about 55,000 in all.
+
+Outlines
+--------
+
+The partition's core follows from the first synthesis: 1,073 um2 of standard cells and 9,081 um2 of macros at 52% utilization give 10,154 / 0.52 = 19,527 um2, which at 1.5 high to 1 wide is 114.05 x 170.91 um (run ``lookup-place-1``: 52.10%). A column of four stacked 256x64 banks is 168 um high, so the west and east columns fill the height with 2.9 um to spare, and rows remain under each column so that its straps join the rest of the grid.
+
+The block follows from the partition abstract (116.26 x 173.32 um with its halo and pin margin): four partitions and three channels of 10.29 um are 496.0 um, the west column adds 67.6 um, and a south band of 12.96 um, with 1.08 um core margins and the row grid, gives the die of 566.19 x 188.73 um, 3.00 to 1 (run ``top-place-1``).
