@@ -33,3 +33,14 @@ early-lookup: place
 early-top:
 	$(MAKE) place-top
 	signoff run signoff/urpf_top.toml --early build/urpf_top/results/asap7/urpf_top/base/3_place.odb --out build/early_top
+
+# Layout picture of the partition for the README
+PICTURE_ODB ?= build/urpf_lookup/results/asap7/urpf_lookup/base/3_place.odb
+PICTURE_LEFS = $(addprefix $(CURDIR)/build/platform/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef fakeram_256x64.lef fakeram7_64x256.lef)
+
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/lookup.def openroad -no_init -exit flow/lib/picture.tcl
+	PICTURE_DEF=build/picture/lookup.def PICTURE_LEF="$(PICTURE_LEFS)" PICTURE_PNG=doc/layout_lookup.png PICTURE_WIDTH=300 \
+		klayout -zz -r flow/lib/picture.py
