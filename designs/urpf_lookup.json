@@ -45,7 +45,9 @@
       "tb/urpf_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.gen_port[0].u_lookup",
     "plusargs": [
@@ -57,7 +59,9 @@
       "+test=ring +seed=6",
       "+test=ring +seed=7",
       "+test=counters +seed=8",
-      "+test=errors +seed=9"
+      "+test=errors +seed=9",
+      "+test=commits +seed=10",
+      "+test=cases +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

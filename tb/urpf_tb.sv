@@ -129,6 +129,8 @@ module urpf_tb;
       "ring": model.test_ring();
       "counters": model.test_counters();
       "errors": model.test_errors();
+      "cases": model.test_cases();
+      "commits": model.test_commits();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
 

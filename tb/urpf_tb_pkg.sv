@@ -51,6 +51,13 @@ package urpf_tb_pkg;
   localparam int PROFILE_DROP_ROTATE = 3;
   localparam int PROFILE_BOUNDARY = 4;
   localparam int PROFILE_UNCHECKED = 5;
+  localparam int PROFILE_SCRIPT = 6;
+  localparam int PROFILE_REPEAT = 7;
+  localparam int PROFILE_FOCUS = 8;
+  localparam int PROFILE_DECIDED = 9;
+
+  localparam int VECTOR_DEPTH = 4096;
+  localparam int SCRIPT_DEPTH = 1024;
 
   // the ring side sees rst_n through a synchronizer, so accesses this close to an edge may go either way
   localparam real RESET_MARGIN_NS = 21.0;
@@ -96,6 +103,13 @@ package urpf_tb_pkg;
         entry_count[port] = 0;
         forced_count[port] = 0;
         first_verdict_cycle[port] = -1;
+        last_forced_cycle[port] = -1;
+        last_forced_request[port] = -1;
+        script_count[port] = 0;
+        script_next[port] = 0;
+        focus_root[port] = 0;
+        focus_after[port] = 0;
+        focus_switch[port] = INT_MAX;
         for (int row = 0; row < 64; row++) drop_count[port][row] = 0;
       end
       for (int macro = 0; macro < MACROS; macro++) begin
@@ -162,6 +176,8 @@ package urpf_tb_pkg;
     bit fifo_enable_new [4][FIFO_DEPTH];
     bit fifo_enable_switch [4][FIFO_DEPTH];
     bit fifo_force_ok [4][FIFO_DEPTH];
+    bit fifo_script [4][FIFO_DEPTH];
+    logic [23:0] fifo_expect [4][FIFO_DEPTH];
     int fifo_head [4];
     int fifo_count [4];
 
@@ -171,6 +187,22 @@ package urpf_tb_pkg;
     int drop_row [4];
     int avoid_root = -1;
     int avoid_second = -1;
+
+    // scripted requests with their expected verdicts
+    logic [63:0] script_request [4][SCRIPT_DEPTH];
+    logic [23:0] script_verdict [4][SCRIPT_DEPTH];
+    int script_count [4];
+    int script_next [4];
+    logic [63:0] repeat_request [4];
+    logic [23:0] repeat_verdict [4];
+
+    // one root, then another from a given cycle on
+    int focus_root [4];
+    int focus_after [4];
+    int focus_switch [4];
+
+    // model vectors as read from a file
+    logic [63:0] vector_words [VECTOR_DEPTH];
 
     // statistics
     int max_latency = 0;
@@ -195,6 +227,7 @@ package urpf_tb_pkg;
     int entry_count [4];
     int forced_count [4];
     int last_forced_cycle [4];
+    int last_forced_request [4];
     int last_beat_cycle = 0;
     longint unsigned drop_count [4][64];
     int commits_expected = 0;
@@ -263,6 +296,7 @@ package urpf_tb_pkg;
     logic [7:0] txn_row [TXN_DEPTH][MACROS];
     logic [255:0] txn_data [TXN_DEPTH][MACROS];
     int txn_next = 0;
+    int txn_take_cycle [TXN_DEPTH];
     logic [63:0] build_words [$];
     int build_id = 0;
 
@@ -522,7 +556,16 @@ package urpf_tb_pkg;
       matched_new = 1'b0;
       expected = 24'd0;
       if (fifo_cycle[port][slot] >= resync_cycle && version_min[port] < resync_version) version_min[port] = resync_version;
-      for (int candidate = 0; candidate < 2 && !matched; candidate++) begin
+      if (fifo_script[port][slot]) begin
+        expected = fifo_expect[port][slot];
+        matched = verdict == expected;
+        if (!matched && fifo_force_ok[port][slot] && verdict == verdict_word(5, 1'b0, handle)) begin
+          matched = 1'b1;
+          last_forced_cycle[port] = core_cycle;
+          last_forced_request[port] = fifo_cycle[port][slot];
+        end
+      end
+      for (int candidate = 0; candidate < 2 && !matched && !fifo_script[port][slot]; candidate++) begin
         bit enable;
         bit is_new;
         if (candidate == 0) begin
@@ -545,6 +588,7 @@ package urpf_tb_pkg;
         end else if (fifo_force_ok[port][slot] && verdict == verdict_word(5, 1'b0, handle)) begin
           matched = 1'b1;
           last_forced_cycle[port] = core_cycle;
+          last_forced_request[port] = fifo_cycle[port][slot];
         end else begin
           expected = table_verdict(request, version_min[port]);
           for (int unsigned version = version_min[port]; version <= version_high && !matched; version++) begin
@@ -663,6 +707,7 @@ package urpf_tb_pkg;
           if (first_take_cycle < 0) first_take_cycle = core_cycle;
           if (tag >= 0) begin
             last_beat_cycle = core_cycle;
+            txn_take_cycle[tag % TXN_DEPTH] = core_cycle;
             accept_transaction(tag);
           end
         end else if (in_upd_ready !== 1'b0) begin
@@ -755,6 +800,30 @@ package urpf_tb_pkg;
           if (pick < 40) source = deep_source[random_below(4)];
           else if (pick < 50) source[31:24] = 8'(root_empty);
         end
+        PROFILE_DECIDED: begin
+          mode = pick % 2 == 0 ? 2'd0 : 2'd2;
+          case (random_below(6))
+            0: source[31:24] = 8'(root_empty);
+            1: source[31:24] = 8'(root_reserved);
+            2: source = deep_source[0];
+            3: source = deep_source[1];
+            4: source = deep_source[3];
+            default: begin
+              source = deep_source[2];
+              mode = 2'd1;
+            end
+          endcase
+        end
+        PROFILE_FOCUS: begin
+          if (core_cycle >= focus_switch[port]) begin
+            // every other lookup is loose, so a staged mask row is written within two cycles
+            source[31:24] = 8'(focus_after[port]);
+            mode = core_cycle % 2 == 0 ? 2'd0 : 2'd1;
+          end else begin
+            source[31:24] = 8'(focus_root[port]);
+            mode = 2'd1;
+          end
+        end
         default: begin
           if (pick < 50) mode = 2'd3;
           else interface_id = foreign_interface(port);
@@ -766,9 +835,27 @@ package urpf_tb_pkg;
     function void drive_requests(int unsigned version_now);
       for (int port = 0; port < 4; port++) begin
         bit send;
+        bit scripted;
         logic [63:0] request;
+        logic [23:0] expected;
         send = random_below(100) < request_rate[port];
         request = make_request(port);
+        scripted = 1'b0;
+        expected = 24'd0;
+        if (request_profile[port] == PROFILE_SCRIPT) begin
+          scripted = 1'b1;
+          send = send && script_next[port] < script_count[port];
+          if (send) begin
+            request = script_request[port][script_next[port]];
+            expected = script_verdict[port][script_next[port]];
+            script_next[port]++;
+          end
+        end else if (request_profile[port] == PROFILE_REPEAT) begin
+          scripted = 1'b1;
+          request = repeat_request[port];
+          request[61:42] = 20'(random_word());
+          expected = {repeat_verdict[port][23:20], request[61:42]};
+        end
         out_req_valid[port] = send;
         out_req_data[port] = request;
         if (send && rst_drive && core_checks_on && rst_rise_cycle > rst_fall_cycle && core_cycle >= rst_rise_cycle + 4) begin
@@ -781,6 +868,8 @@ package urpf_tb_pkg;
           fifo_enable_switch[port][slot] = core_cycle < enable_stable_cycle[port];
           fifo_enable_old[port][slot] = enable_old[port];
           fifo_enable_new[port][slot] = enable_new[port];
+          fifo_script[port][slot] = scripted;
+          fifo_expect[port][slot] = expected;
           fifo_force_ok[port][slot] = (wait_current != 0 || (core_cycle < wait_stable_cycle && wait_old != 0)) && version_now > quiet_version;
           fifo_count[port]++;
         end
@@ -1055,6 +1144,7 @@ package urpf_tb_pkg;
       word[37] = 1'b1;
       build_words[build_words.size() - 1] = word;
       txn_error[id] = parse_error();
+      txn_take_cycle[id] = -1;
       if (txn_error[id] != expected_error) fail($sformatf("bench built error %0d instead of %0d", txn_error[id], expected_error));
       for (int item = 0; item < build_words.size(); item++) begin
         update_word_queue.push_back(build_words[item]);
@@ -2155,6 +2245,22 @@ package urpf_tb_pkg;
       expect_status(status, STATUS_GOOD, 1'b0, drop_address(0, 0) + 16'd1);
       if (value != 32'd0) fail("DROP_HI of any address does not return the captured high half");
 
+      note("reads of other registers between DROP_LO and DROP_HI");
+      for (int item = 0; item < 4; item++) begin
+        logic [15:0] between [4];
+        int start_cycle;
+        logic [31:0] low;
+        between = '{REG_COMMITS, REG_WAIT, REG_FORCED + 16'd1, REG_ENABLE};
+        core_read(drop_address(1, 5), status, low, start_cycle);
+        expect_status(status, STATUS_GOOD, 1'b0, drop_address(1, 5));
+        read_good(between[item], value);
+        ring_access(1'b1, REG_WAIT, 32'(register_wait), status, value);
+        ring_access(1'b0, drop_address(1, 5) + 16'd1, 32'd0, status, value);
+        expect_status(status, STATUS_GOOD, 1'b0, drop_address(1, 5) + 16'd1);
+        if (value != 32'(drop_count[1][5] >> 32)) fail($sformatf("DROP_HI reads %0h after a read of %04h", value, between[item]));
+        ring_quiesce();
+      end
+
       note("a core reset clears an uncollected result and a posted write");
       set_enable(4'h0);
       ring_quiesce();
@@ -2341,6 +2447,11 @@ package urpf_tb_pkg;
               build_raw_row(9, set, random_mask());
               build_words.push_back(data_word(9, 32'd0));
             end
+            3: begin
+              // a row long past any chunk count
+              build_raw_row(9, set, random_mask());
+              for (int extra = 0; extra < 12; extra++) build_words.push_back(data_word(9, random_word()));
+            end
             default: begin
               build_raw_row(0, root, 256'h0000);
               build_words.push_back(header_word(5, 9));
@@ -2443,6 +2554,7 @@ package urpf_tb_pkg;
 
     task test_errors();
       int forced_before [4];
+      int forced_root;
       int begin_cycle;
       int start;
       int limit;
@@ -2456,7 +2568,8 @@ package urpf_tb_pkg;
 
       note("malformed update transactions, each error code");
       for (int code = 1; code <= 6; code++) begin
-        for (int variant = 0; variant < 3; variant++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          if (code != 4 && variant > 2) continue;
           if ((code == 1 || code == 5) && variant > 0) continue;
           if ((code == 2 || code == 3) && variant > 1) continue;
           send_malformed(code, variant);
@@ -2515,6 +2628,7 @@ package urpf_tb_pkg;
 
       note("a commit blocked while WAIT is 0 is forced once WAIT is set");
       avoid_root = mutable_root[random_below(MUTABLE_ROOTS)];
+      forced_root = avoid_root;
       set_traffic(100, PROFILE_CHECKED);
       set_wait(0);
       wait_cycles(40);
@@ -2522,7 +2636,20 @@ package urpf_tb_pkg;
       build_start();
       build_row(0, avoid_root, random_row(0));
       build_push(0);
-      wait_queue_empty(2000);
+
+      // words queued behind the blocked commit must leave its staged row alone
+      build_start();
+      build_words.push_back(data_word(0, random_word()));
+      build_raw_row(0, avoid_root, {240'd0, 16'(random_word())});
+      build_push(1);
+      build_start();
+      build_raw_row(0, avoid_root, {240'd0, 16'(random_word())});
+      build_words.push_back(header_word(0, avoid_root));
+      build_words.push_back(data_word(0, random_word()));
+      build_push(5);
+      build_start();
+      build_row(10, set_list[random_below(SETS)], random_mask());
+      build_push(0);
       wait_cycles(300);
       set_wait(16);
       begin_cycle = core_cycle;
@@ -2532,8 +2659,413 @@ package urpf_tb_pkg;
           if (core_cycle - begin_cycle > 300) fail($sformatf("port %0d forced nothing after WAIT left zero", port));
         end
       end
+      wait_queue_empty(2000);
+      wait_commits(commits_expected, 2000);
+
+      // the forced row read back on every port
       avoid_root = -1;
+      set_traffic(100, PROFILE_MIXED);
+      for (int item = 0; item < 4; item++) hot_push({8'(mutable_root[0]), 24'(random_word())});
+      for (int item = 0; item < 8; item++) hot_push({8'(forced_root), 24'(random_word())});
+      wait_cycles(300);
       drain_and_check();
+    endtask
+
+    // MODEL VECTORS
+    task read_vectors(string name, int expected_count);
+      int count;
+      for (int item = 0; item < VECTOR_DEPTH; item++) vector_words[item] = 64'd0;
+      $readmemh(name, vector_words);
+      count = int'(vector_words[0]);
+      if (count != expected_count) fail($sformatf("%s holds %0d words, expected %0d", name, count, expected_count));
+    endtask
+
+    task check_vector_register(int item);
+      logic [15:0] address;
+      logic [31:0] expected;
+      logic [31:0] value;
+      int status;
+      address = vector_words[item][47:32];
+      expected = vector_words[item][31:0];
+      if (address_class(address) == ADDRESS_DROP_HI) begin
+        ring_access(1'b0, address, 32'd0, status, value);
+        if (status != STATUS_GOOD) fail($sformatf("DROP_HI %04h answered status %0d", address, status));
+      end else begin
+        read_good(address, value);
+      end
+      if (value !== expected) fail($sformatf("register %04h reads %0h, the model gives %0h", address, value, expected));
+    endtask
+
+    // every port floods with one passing request that never reads the staged level 0 row
+    task start_long_wait(output logic [31:0] forced_register [4], output int start_forced [4]);
+      build_start();
+      for (int port = 0; port < 4; port++) begin
+        int pick;
+        pick = -1;
+        for (int item = 0; item < script_count[port] && pick < 0; item++) begin
+          logic [23:0] verdict;
+          verdict = script_verdict[port][item];
+          if (!verdict[20] && verdict[23:21] >= 3'd2 && verdict[23:21] <= 3'd4) pick = item;
+        end
+        if (pick < 0) fail($sformatf("no passing checked request in the vectors of port %0d", port));
+        repeat_request[port] = script_request[port][pick];
+        repeat_verdict[port] = script_verdict[port][pick];
+        forced_register[port] = 32'd0;
+        for (int item = 1; item <= int'(vector_words[0]); item++) begin
+          if (vector_words[item][47:32] == REG_FORCED + 16'(port)) forced_register[port] = vector_words[item][31:0];
+        end
+      end
+      set_wait(16'hffff);
+      for (int port = 0; port < 4; port++) begin
+        request_profile[port] = PROFILE_REPEAT;
+        request_rate[port] = 100;
+        start_forced[port] = forced_count[port];
+      end
+      wait_cycles(40);
+      for (int row = 0; row < 256; row++) begin
+        bit read;
+        read = 1'b0;
+        for (int port = 0; port < 4; port++) read = read || int'(repeat_request[port][31:24]) == row;
+        if (!read) begin
+          build_row(0, row, {2'd0, 14'(random_word())});
+          break;
+        end
+      end
+      build_push(0);
+      wait_queue_empty(2000);
+      note($sformatf("commit blocked on every port with WAIT 65535, last beat in cycle %0d", last_beat_cycle));
+    endtask
+
+    task finish_long_wait(logic [31:0] forced_register [4], int start_forced [4]);
+      int limit;
+      int delay;
+      limit = last_beat_cycle + 65535 + 400;
+      for (int port = 0; port < 4; port++) begin
+        while (forced_count[port] == start_forced[port]) begin
+          @(core_tick);
+          if (core_cycle > limit) fail($sformatf("port %0d forced nothing %0d cycles after the last beat with WAIT 65535", port, core_cycle - last_beat_cycle));
+        end
+      end
+      wait_cycles(300);
+      set_traffic(0, PROFILE_MIXED);
+      for (int port = 0; port < 4; port++) begin
+        delay = last_forced_cycle[port] - last_beat_cycle;
+        $display("forced commit: WAIT 65535, port %0d verdict %0d cycles after the last beat", port, delay);
+        if (delay < 65535 + 20 || delay > 65535 + 150) fail($sformatf("port %0d forced verdict %0d cycles after the last beat with WAIT 65535", port, delay));
+        if (forced_count[port] != start_forced[port] + 1) fail($sformatf("port %0d forced %0d requests for one commit", port, forced_count[port] - start_forced[port]));
+      end
+      wait_cycles(LATENCY + 10);
+      wait_commits(commits_expected, 2000);
+      for (int port = 0; port < 4; port++) read_expect(REG_FORCED + 16'(port), forced_register[port] + 32'd1, "FORCED after the long wait");
+    endtask
+
+    task test_cases();
+      int rates [4];
+      int start_forced [4];
+      int begin_cycle;
+      bit busy;
+      logic [31:0] forced_register [4];
+      boot();
+      set_traffic(0, PROFILE_MIXED);
+      wait_cycles(LATENCY + 5);
+
+      note("update beats of the model vectors");
+      read_vectors("tests/cases/vectors_update.hex", 3075);
+      for (int item = 1; item <= 3075; item++) begin
+        update_word_queue.push_back(vector_words[item]);
+        update_tag_queue.push_back(-1);
+      end
+      update_rate = 100;
+      wait_queue_empty(40000);
+      commits_expected = 77;
+      discards_expected = 10;
+      error_expected = 5;
+      wait_commits(77, 40000);
+
+      note("requests of the model vectors, one pass per port");
+      for (int port = 0; port < 4; port++) begin
+        read_vectors($sformatf("tests/cases/vectors_request_p%0d.hex", port), SCRIPT_DEPTH);
+        for (int item = 0; item < SCRIPT_DEPTH; item++) script_request[port][item] = vector_words[item + 1];
+        read_vectors($sformatf("tests/cases/vectors_verdict_p%0d.hex", port), SCRIPT_DEPTH);
+        for (int item = 0; item < SCRIPT_DEPTH; item++) script_verdict[port][item] = vector_words[item + 1][23:0];
+        script_count[port] = SCRIPT_DEPTH;
+        script_next[port] = 0;
+      end
+      set_enable(4'hf);
+      rates = '{100, 100, 100, 100};
+      rates[random_below(4)] = 40 + random_below(50);
+      for (int port = 0; port < 4; port++) begin
+        request_profile[port] = PROFILE_SCRIPT;
+        request_rate[port] = rates[port];
+      end
+      begin_cycle = core_cycle;
+      busy = 1'b1;
+      while (busy) begin
+        @(core_tick);
+        busy = 1'b0;
+        for (int port = 0; port < 4; port++) begin
+          if (script_next[port] < script_count[port] || fifo_count[port] > 0) busy = 1'b1;
+        end
+        if (core_cycle - begin_cycle > 20000) fail("vector requests not answered");
+      end
+      for (int port = 0; port < 4; port++) request_rate[port] = 0;
+      wait_cycles(LATENCY + 10);
+      $display("vectors: %0d requests a port from cycle %0d to %0d, rates %0d %0d %0d %0d", SCRIPT_DEPTH, begin_cycle, core_cycle,
+        rates[0], rates[1], rates[2], rates[3]);
+
+      note("registers of the model vectors");
+      read_vectors("tests/cases/vectors_registers.hex", 527);
+      for (int item = 1; item <= 15; item++) check_vector_register(item);
+
+      // the long commit wait runs while the drop counts are read
+      note("a commit blocked for the longest wait");
+      start_long_wait(forced_register, start_forced);
+      for (int item = 16; item <= 527; item++) check_vector_register(item);
+      note("drop counts of the model vectors match");
+      finish_long_wait(forced_register, start_forced);
+      read_expect(REG_COMMITS, 32'd78, "COMMITS after the long wait");
+    endtask
+
+    // FORCED SLOT AND THE NEXT TRANSACTION
+    function logic [15:0] leaf_entry(int set);
+      return {2'd1, 8'(random_word()), 6'(set)};
+    endfunction
+
+    task wait_taken(int id, int timeout);
+      int begin_cycle;
+      begin_cycle = core_cycle;
+      while (txn_take_cycle[id % TXN_DEPTH] < 0) begin
+        @(core_tick);
+        if (core_cycle - begin_cycle > timeout) fail("transaction never taken");
+      end
+    endtask
+
+    // both rounds push the same word counts, so the forced slot comes at the same distance from the last beat
+    task forced_then_next(int wait_limit, int root_x, int root_y, int set_a, int set_b, logic [255:0] mask);
+      int forced_before [4];
+      int delay [4];
+      bit seen [4];
+      int first_id;
+      int take;
+      int begin_cycle;
+      bit pending;
+      set_wait(wait_limit);
+      for (int port = 0; port < 4; port++) begin
+        request_profile[port] = PROFILE_FOCUS;
+        request_rate[port] = 100;
+        focus_root[port] = root_y;
+        focus_after[port] = root_x;
+        focus_switch[port] = INT_MAX;
+      end
+      wait_cycles(40);
+
+      // calibration: the same rows again, forced twice on every port
+      for (int port = 0; port < 4; port++) begin
+        forced_before[port] = forced_count[port];
+        seen[port] = 1'b0;
+      end
+      build_start();
+      build_row(0, root_x, leaf_entry(set_a));
+      build_push(0);
+      first_id = build_id;
+      build_start();
+      build_row(9, set_a, mask);
+      build_row(0, root_x, leaf_entry(set_a));
+      build_push(0);
+      wait_taken(first_id, 2000);
+      take = txn_take_cycle[first_id % TXN_DEPTH];
+      begin_cycle = core_cycle;
+      pending = 1'b1;
+      while (pending) begin
+        @(core_tick);
+        pending = 1'b0;
+        for (int port = 0; port < 4; port++) begin
+          if (!seen[port] && forced_count[port] > forced_before[port]) begin
+            seen[port] = 1'b1;
+            delay[port] = last_forced_request[port] - take;
+          end
+          if (forced_count[port] < forced_before[port] + 2) pending = 1'b1;
+        end
+        if (core_cycle - begin_cycle > 4 * wait_limit + 600) fail("calibration commits were not forced");
+      end
+      wait_queue_empty(2000);
+      wait_commits(commits_expected, 2000);
+      $display("forced slot: WAIT %0d, forced requests %0d %0d %0d %0d cycles after the last beat", wait_limit, delay[0], delay[1], delay[2], delay[3]);
+
+      // checked lookups of the forced row from the request after the forced slot
+      for (int port = 0; port < 4; port++) forced_before[port] = forced_count[port];
+      build_start();
+      build_row(0, root_x, leaf_entry(set_a));
+      build_push(0);
+      first_id = build_id;
+      build_start();
+      build_row(9, set_a, ~mask);
+      build_row(0, root_x, leaf_entry(set_b));
+      build_push(0);
+      wait_taken(first_id, 2000);
+      take = txn_take_cycle[first_id % TXN_DEPTH];
+      for (int port = 0; port < 4; port++) focus_switch[port] = take + delay[port] + 1;
+      wait_cycles(wait_limit + 400);
+      for (int port = 0; port < 4; port++) begin
+        if (forced_count[port] != forced_before[port] + 1) fail($sformatf("port %0d forced %0d requests, expected one", port, forced_count[port] - forced_before[port]));
+        if (last_forced_request[port] != take + delay[port]) fail($sformatf("port %0d forced the request of cycle %0d, calibrated %0d", port, last_forced_request[port], take + delay[port]));
+      end
+      wait_queue_empty(2000);
+      wait_commits(commits_expected, 2000);
+    endtask
+
+    task forced_slot_hazard();
+      int root_x;
+      int root_y;
+      int set_a;
+      int set_b;
+      int set_y;
+      logic [255:0] mask;
+      root_x = mutable_root[random_below(MUTABLE_ROOTS)];
+      root_y = mutable_root[random_below(MUTABLE_ROOTS)];
+      while (root_y == root_x) root_y = mutable_root[random_below(MUTABLE_ROOTS)];
+      set_a = set_list[random_below(SETS)];
+      set_b = set_list[random_below(SETS)];
+      while (set_b == set_a) set_b = set_list[random_below(SETS)];
+      set_y = set_list[random_below(SETS)];
+      mask = random_mask();
+
+      // a strict lookup of root_x gives the same verdict through set_a before and through set_b after
+      build_start();
+      build_row(0, root_y, leaf_entry(set_y));
+      build_push(0);
+      build_start();
+      build_row(0, root_x, leaf_entry(set_a));
+      build_row(9, set_a, mask);
+      build_push(0);
+      build_start();
+      build_row(9, set_b, mask);
+      build_push(0);
+      wait_queue_empty(2000);
+      wait_commits(commits_expected, 2000);
+      wait_cycles(40);
+      mark_clean();
+      resync();
+      forced_then_next(24, root_x, root_y, set_a, set_b, mask);
+      forced_then_next(2 + random_below(4), root_x, root_y, set_b, set_a, ~mask);
+      set_traffic(0, PROFILE_MIXED);
+      wait_cycles(LATENCY + 40);
+      mark_clean();
+      resync();
+    endtask
+
+    // CORE RESET AFTER THE LAST BEAT
+    function logic [255:0] other_row(int macro, logic [255:0] old);
+      logic [255:0] row;
+      row = random_row(macro);
+      for (int attempt = 0; attempt < 8 && row == (old & row_mask(macro)); attempt++) row = random_row(macro);
+      return row;
+    endfunction
+
+    task reset_after_commit(int offset);
+      int id;
+      int take;
+      int root;
+      int macro;
+      int row;
+      logic [31:0] source;
+      set_traffic(25, PROFILE_MIXED);
+      build_start();
+      root = random_written_row(0);
+      if (!row_protected[0][root]) build_row(0, root, random_row(0));
+      macro = 1 + random_below(8);
+      row = random_written_row(macro);
+      if (!row_protected[macro][row]) build_row(macro, row, random_row(macro));
+      build_row(9 + random_below(2), set_list[random_below(SETS)], random_mask());
+      build_push(0);
+      id = build_id;
+      source = random_source();
+      source[31:24] = 8'(root);
+      hot_push(source);
+      wait_taken(id, 2000);
+      take = txn_take_cycle[id % TXN_DEPTH];
+      while (core_cycle < take + offset - 1) @(core_tick);
+      rst_drive = 1'b0;
+      repeat (RESET_CYCLES) @(core_tick);
+      rst_drive = 1'b1;
+      register_enable = 0;
+      register_wait = 1024;
+      if (rst_fall_cycle - take != offset) fail($sformatf("bench reset %0d cycles after the last beat, meant %0d", rst_fall_cycle - take, offset));
+      wait_cycles(30);
+
+      // the rows of the cut transaction, written again with other contents
+      build_start();
+      for (int item = 0; item < MACROS; item++) begin
+        if (txn_has[id % TXN_DEPTH][item]) begin
+          int cut_row;
+          cut_row = int'(txn_row[id % TXN_DEPTH][item]);
+          build_row(item, cut_row, other_row(item, txn_data[id % TXN_DEPTH][item]));
+        end
+      end
+      build_push(0);
+      wait_queue_empty(2000);
+      wait_commits(1, 4000);
+      wait_cycles(40);
+      mark_clean();
+      resync();
+      set_enable(4'hf);
+      set_traffic(100, PROFILE_MIXED);
+      wait_cycles(150);
+    endtask
+
+    // walks that end before the mask stage leave both mask tables free for staged rows
+    task decided_walks();
+      int forced_before [4];
+      int set;
+      bit clash;
+      logic [15:0] ends [6];
+      ends[0] = generated_entry(0, 11'(root_empty));
+      ends[1] = generated_entry(0, 11'(root_reserved));
+      for (int item = 0; item < 4; item++) ends[2 + item] = generated_entry(4, node_base[4][0] + 11'(11 + item));
+      set = -1;
+      for (int item = 0; item < SETS && set < 0; item++) begin
+        clash = 1'b0;
+        for (int other = 0; other < 6; other++) clash = clash || int'(ends[other][5:0]) == set_list[item];
+        if (!clash) set = set_list[item];
+      end
+      if (set < 0) fail("bench found no set outside the ending entries");
+      set_wait(2 + random_below(6));
+      set_traffic(100, PROFILE_DECIDED);
+      wait_cycles(40);
+      for (int port = 0; port < 4; port++) forced_before[port] = forced_count[port];
+      for (int round = 0; round < 4; round++) begin
+        build_start();
+        build_row(9, set, random_mask());
+        build_row(10, set, random_mask());
+        build_push(0);
+      end
+      wait_queue_empty(2000);
+      wait_commits(commits_expected, 2000);
+      wait_cycles(LATENCY + 10);
+      for (int port = 0; port < 4; port++) begin
+        if (forced_count[port] != forced_before[port]) fail($sformatf("port %0d forced %0d requests that needed no mask", port, forced_count[port] - forced_before[port]));
+      end
+      set_traffic(0, PROFILE_MIXED);
+      wait_cycles(LATENCY + 10);
+    endtask
+
+    task test_commits();
+      boot();
+      load_table();
+      set_enable(4'hf);
+
+      note("a forced slot in flight when the next transaction on its row starts");
+      forced_slot_hazard();
+
+      note("mask rows staged while every walk ends before the mask stage");
+      decided_walks();
+
+      note("a core reset in each cycle after the last beat of a commit");
+      for (int offset = 1; offset <= 32; offset++) reset_after_commit(offset);
+      set_traffic(100, PROFILE_MIXED);
+      wait_cycles(1000);
+      drain_and_check();
+      check_drop_sample(8);
     endtask
 
     function int last_take_cycle();
