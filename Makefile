@@ -14,6 +14,8 @@ help:
 	@echo "make test          CI: model tests, sign-off function checks, partition placement, early checks"
 	@echo "make model         protocol model checks (outside CI)"
 	@echo "make place         partition through global placement (BLOCK=urpf_lookup)"
+	@echo "make place-top     top through placement, on views of the placed partition"
+	@echo "make check-floorplan-top  placed top against its floorplan and scan targets"
 	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
 
 # CI
@@ -32,7 +34,8 @@ early-lookup: place
 
 early-top:
 	$(MAKE) place-top
-	signoff run signoff/urpf_top.toml --early build/urpf_top/results/asap7/urpf_top/base/3_place.odb --out build/early_top
+	signoff run signoff/urpf_top.toml --early build/urpf_top/results/asap7/urpf_top/base/3_place.odb --out build/early_top \
+		$(TOP_EARLY_VIEWS)
 
 # Layout picture of the partition for the README
 PICTURE_ODB ?= build/urpf_lookup/results/asap7/urpf_lookup/base/3_place.odb

@@ -11,13 +11,15 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The fakeram and fakeregfile views are typical only, so the macros carry 10% on their delays and checks.
+# Their setup and hold checks grow by 10% in both directions, since a smaller check would only help.
 set macro_cells [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
-set_timing_derate -cell_check -early 0.90 $macro_cells
+set_timing_derate -cell_check -early 1.10 $macro_cells
 set_timing_derate -cell_check -late 1.10 $macro_cells
 
 # MODE
+# Functional mode holds the scan shift enable low.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -57,7 +57,9 @@
       "tb/urpf_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=3",
@@ -68,7 +70,9 @@
       "+test=ring +seed=6",
       "+test=ring +seed=7",
       "+test=counters +seed=8",
-      "+test=errors +seed=9"
+      "+test=errors +seed=9",
+      "+test=commits +seed=10",
+      "+test=cases +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
@@ -78,7 +82,8 @@
     "fakeram_256x64",
     "fakeram7_64x256",
     "fakeram7_2048x39",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "urpf_lookup"
   ],
   "platform": "asap7",
   "flow": {

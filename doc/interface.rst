@@ -246,6 +246,8 @@ Scan
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 are the partitions' (four for each partition, chain 4 P + *j* in partition P), chains 16 to 22 are the top's ``clk`` chains, and chain 23 is the top's ``ring_clk`` chain. The chains invert (the scan flip-flop has only an inverted output), so a pattern comes out inverted when a chain holds an odd number of inversions. The chain lengths are given in the scan report of each build.
 
+A partition chain is one flip-flop longer at each end than inside its partition. The top registers ``scan_in[k]`` in a scan flip-flop on ``clk`` next to the pin before the partition's chain *j*, and registers the partition's chain output in a second one before ``scan_out[k]``. Chain 4 P + *j* therefore holds the length of partition P's chain *j* plus two, and its two extra inversions leave the polarity of the pattern unchanged.
+
 Pin order
 ---------
 

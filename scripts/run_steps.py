@@ -13,6 +13,7 @@ STEPS = [
     ("partition floorplan targets", "make check-floorplan"),
     ("partition early", "make early-lookup"),
     ("top early", "make early-top"),
+    ("top floorplan targets", "make check-floorplan-top"),
 ]
 
 

@@ -119,3 +119,109 @@ proc top_scan_stitch { clock_port first chains report } {
   utl::info FLW 71 "scan stitch: $total flops on $clock_port in $chains chains from scan_in\[$first\]"
   return $total
 }
+
+# PARTITION CHAIN ENDS
+# Removes a net that now drives nothing, with the buffers that fed only it, back to a port or a logic cell
+proc top_scan_remove_buffers { net } {
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if { $driver != "NULL" && ![string match BUF* [[$driver getMaster] getName]] } {
+    return
+  }
+  odb::dbNet_destroy $net
+  if { $driver == "NULL" } {
+    return
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  top_scan_remove_buffers $input
+}
+
+proc top_scan_flop { name master clock_net enable_net data_net x y } {
+  set block [ord::get_db_block]
+  set flop [odb::dbInst_create $block $master $name]
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm SE] connect $enable_net
+  [$flop findITerm SI] connect $data_net
+  [$flop findITerm D] connect $data_net
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$flop findITerm QN] connect $output
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  return $output
+}
+
+# Each partition chain starts and ends in a top flop next to its west pins, so that the wire across the
+# die runs between two registers and the port keeps its budget. The flop takes the same bit in either
+# mode (D and SI on one net), and the chain is one inversion longer at each end.
+proc top_scan_partition_ends { partitions report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Cell, clock and enable of the top's own clk chains
+  set counts [dict create]
+  set clock_net "NULL"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [string match SDFH* [$master getName]] && [top_clock_port $inst] == "clk" } {
+      dict incr counts [$master getName]
+      if { $clock_net == "NULL" && [[[$inst findITerm CLK] getNet] getBTerms] != "" } {
+        set clock_net [[$inst findITerm CLK] getNet]
+      }
+    }
+  }
+  if { $clock_net == "NULL" } {
+    utl::error FLW 72 "no scan flop on the clk port's own net"
+  }
+  set master_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set master [[ord::get_db] findMaster $master_name]
+  set enable_net [[$block findBTerm scan_en] getNet]
+
+  set out [open $report a]
+  foreach inst $partitions port { 0 1 2 3 } {
+    for { set bit 0 } { $bit < 4 } { incr bit } {
+      set chain [expr { 4 * $port + $bit }]
+
+      # Head: scan_in[chain] into a flop, whose output crosses to the partition
+      set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+      set partition_in [$inst findITerm "scan_in\[$bit\]"]
+      set old [$partition_in getNet]
+      $partition_in disconnect
+      top_scan_remove_buffers $old
+      set box [$in_bterm getBBox]
+      set y [expr { [$box yCenter] / $row_height * $row_height }]
+      set head_q [top_scan_flop "scan_partition_in_$chain" $master $clock_net $enable_net [$in_bterm getNet] [$core xMin] $y]
+      $partition_in connect $head_q
+
+      # Tail: the partition's chain output into a flop, which drives scan_out[chain]
+      set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+      set old [$out_bterm getNet]
+      $out_bterm disconnect
+      top_scan_remove_buffers $old
+      set partition_out [$inst findITerm "scan_out\[$bit\]"]
+      set box [$out_bterm getBBox]
+      set y [expr { [$box yCenter] / $row_height * $row_height }]
+      set tail_q [top_scan_flop "scan_partition_out_$chain" $master $clock_net $enable_net [$partition_out getNet] [$core xMin] $y]
+      $out_bterm connect $tail_q
+
+      set wire 0
+      foreach pin [list $partition_in $partition_out] {
+        set box [$pin getBBox]
+        set wire [expr { $wire + abs([$box xCenter] - [$core xMin]) + abs([$box yCenter] - $y) }]
+      }
+      puts $out [format "%d clk 2 scan_partition_in_%d scan_partition_out_%d %.0f" $chain $chain $chain [expr { double($wire) / $dbu }]]
+    }
+  }
+  close $out
+  utl::info FLW 73 "scan: 32 $master_name flops at the ends of the 16 partition chains"
+}

@@ -15,6 +15,13 @@ report_checks -path_delay max -scenes slow -group_path_count 40 -format end -dig
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 check_setup -verbose
 
+# PARTITION CHAIN ENDS
+# Each partition chain runs from a top flop next to the west pins to the partition and back
+puts "partition chain ends"
+report_checks -path_delay max -scenes slow -through [get_pins gen_port*u_lookup/scan_in*] -group_path_count 16 -format end -digits 1
+report_checks -path_delay max -scenes slow -through [get_pins gen_port*u_lookup/scan_out*] -group_path_count 16 -format end -digits 1
+report_checks -path_delay max -scenes slow -through [get_pins gen_port*u_lookup/scan_in*] -fields { fanout cap slew } -digits 1
+
 # FUNCTIONAL MODE
 # With scan_en held low as in the functional SDC, the shift paths drop out
 set_case_analysis 0 [get_ports scan_en]

@@ -9,6 +9,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # FLOW LIBRARY
-foreach library_file [lsort [glob $::env(URPF_ROOT)/flow/lib/*.tcl]] {
-  source $library_file
+# The scan swap of the partition flow, and the top's own procedures
+foreach library_file { scan.tcl top_floorplan.tcl top_scan.tcl } {
+  source $::env(URPF_ROOT)/flow/lib/$library_file
 }

@@ -2,7 +2,7 @@
 # One corner per session. The view of a placed partition has its wires estimated, and that of a partition
 # with a clock tree its propagated clock.
 set corner $::env(TOP_VIEW_CORNER)
-set corner_tag [dict get { slow SS fast FF } $corner]
+set corner_tag [dict get { slow SS typical TT fast FF } $corner]
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 set database $::env(TOP_PARTITION_ODB)
 
@@ -18,7 +18,20 @@ foreach macro { fakeram7_256x32 fakeram_256x64 fakeram7_64x256 } {
   read_liberty $library_dir/$macro.lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(TOP_PARTITION_SDC)
+# The partition's SDC drives its clock port through a buffer, which write_timing_model would count into
+# every arc (about 25 ps, which hides hold at the top), so the views are written from a copy without it
+set sdc_in [open $::env(TOP_PARTITION_SDC)]
+set sdc_lines [split [read $sdc_in] "\n"]
+close $sdc_in
+set clock_driver [lsearch -regexp $sdc_lines {^set_driving_cell .*\[get_ports clk\]$}]
+if { $clock_driver < 0 } {
+  utl::error FLW 61 "no driving cell on the clock port in $::env(TOP_PARTITION_SDC)"
+}
+set view_sdc $::env(TOP_VIEWS)/urpf_lookup_$corner.sdc
+set sdc_out [open $view_sdc w]
+puts $sdc_out [join [lreplace $sdc_lines $clock_driver $clock_driver] "\n"]
+close $sdc_out
+read_sdc $view_sdc
 
 regexp {^([0-9])_} [file tail $database] -> stage
 if { $stage >= 3 } {
