@@ -44,6 +44,6 @@ PICTURE_LEFS = $(addprefix $(CURDIR)/build/platform/asap7/lef/,asap7_tech_1x_201
 
 picture:
 	mkdir -p build/picture
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/lookup.def openroad -no_init -exit flow/lib/picture.tcl
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/lookup.def openroad -no_init -exit scripts/picture.tcl
 	PICTURE_DEF=build/picture/lookup.def PICTURE_LEF="$(PICTURE_LEFS)" PICTURE_PNG=doc/layout_lookup.png PICTURE_WIDTH=300 \
-		klayout -zz -r flow/lib/picture.py
+		klayout -zz -r scripts/picture.py
