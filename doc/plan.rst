@@ -93,7 +93,7 @@ Two Murphi models check the update protocol (``make model``, outside CI). The me
 
 The pipeline model follows one partition cycle by cycle with a single-macro level standing for level 0 and a banked level standing for the deeper levels and the masks, one staged row and one other row per macro, table contents as version numbers, lookups that address any row, and ``WAIT`` from 0 to 3. It checks that every lookup reads one whole version, that versions never go back, that done comes only after every row is written and within the wait limit, that at most one slot is forced per commit, and that no macro is read and written in one cycle except on an overlay hit (1,019,942 states, 139 s on four threads). To stay under five minutes it leaves out chunks, levels beyond two, the pipelined reset (reset is taken as atomic, which the 32-cycle minimum length and the engine's earlier reset stage make true) and a ``WAIT`` that changes during a commit. The bench covers those cases (``test=commits``, ``test=errors``).
 
-The pipeline model found two faults in the first statement of the protocol, and both rules above follow from them. A forced slot that wrote every unwritten row could write the next commit's row ahead of that commit's marker, so an older lookup saw the newer row. A wait counted from the commit's entry forced a slot before the deeper levels' overlays existed. Each counterexample is a directed test in ``test=commits``.
+The pipeline model found one fault and one weakness in the first statement of the protocol, and both rules above follow from them. A forced slot that wrote every unwritten row could write the next commit's row ahead of that commit's marker, so an older lookup saw the newer row; that counterexample is a directed test in ``test=commits``. A wait counted from the commit's entry forced a slot, and cost a checked request, before the deeper levels' overlays could drain on their own, so the wait now starts at the mask stage.
 
 Partition ports
 ~~~~~~~~~~~~~~~
