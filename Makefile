@@ -7,6 +7,7 @@ BLOCK ?= urpf_lookup
 -include flow/Makefile.flow
 -include flow/Makefile.top
 -include flow/Makefile.model
+-include flow/Makefile.own
 
 .PHONY: help ci test bench-top bench-lookup early-lookup early-top
 
