@@ -57,3 +57,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The request word's two top bits are reserved and ignored (the interface specification, Requests and verdicts)
+[[allow]]
+what = "unread_input"
+names = ["req_data[62]", "req_data[63]"]
+reason = "bits 63:62 of the request word are reserved and ignored by the partition"

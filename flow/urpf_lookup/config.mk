@@ -44,11 +44,17 @@ export POST_DETAIL_PLACE_TCL = $(URPF_ROOT)/flow/urpf_lookup/place.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The SRAM clock pins leave the clock net for the tree builder and join the register tree after it
+export PRE_CTS_TCL = $(URPF_ROOT)/flow/urpf_lookup/clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_lookup/clock.tcl
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read 12 ps less hold on an SRAM write input than the flow's estimate, and the partition must
+# keep 4 to 6 ps of its own for flat timing, so repair aims 20 ps above zero
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Clock nets go on M4 and M5, where setup.tcl estimates them
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(URPF_ROOT)/flow/urpf_lookup/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(URPF_ROOT)/flow/urpf_lookup/route_repair.tcl

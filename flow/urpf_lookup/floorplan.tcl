@@ -29,11 +29,15 @@ set level0 [fp_find_macro fakeram7_256x32 {level\W*0\W.*u_macro$}]
 
 lassign [fp_core] core_x0 core_y0 core_x1 core_y1
 
-# Stacked macros abut, since a gap under two row halos holds no row. The column stands on the north edge,
-# and the rows left under it carry the rails that join the column's straps to the rest of the grid.
-set column_height 0.0
+# Stacked macros stand one M4 pitch apart, since a gap under two row halos holds no row. Abutted, the
+# lowest pin of the upper macro lies 0.048 um from the lower macro's M4 obstruction, inside the 0.072 um
+# wide-metal spacing, and detailed routing leaves a spacing marker at every joint. The column stands on
+# the north edge, and the rows left under it carry the rails that join the column's straps to the rest
+# of the grid.
+set stack_gap 0.048
+set column_height [expr { -$stack_gap }]
 foreach { role master pattern } $west_column {
-  set column_height [expr { $column_height + [lindex [fp_size [fp_find_macro $master $pattern]] 1] }]
+  set column_height [expr { $column_height + [lindex [fp_size [fp_find_macro $master $pattern]] 1] + $stack_gap }]
 }
 set south_channel [expr { $core_y1 - $core_y0 - $column_height }]
 if { $south_channel < 2.5 } {
@@ -48,7 +52,7 @@ foreach { role master pattern } $west_column {
   lassign [fp_size $inst] width height
   set y [expr { $y - $height }]
   fp_place $inst $core_x0 $y MY
-  set y [fp_um [[$inst getBBox] yMin]]
+  set y [expr { [fp_um [[$inst getBBox] yMin]] - $stack_gap }]
   set west_edge [expr { $core_x0 + $width }]
   lappend placed $inst
 }
@@ -61,7 +65,7 @@ foreach { role master pattern } $east_column {
   set y [expr { $y - $height }]
   set east_edge [expr { $core_x1 - $width }]
   fp_place $inst $east_edge $y R0
-  set y [fp_um [[$inst getBBox] yMin]]
+  set y [expr { [fp_um [[$inst getBBox] yMin]] - $stack_gap }]
   lappend placed $inst
 }
 
@@ -74,7 +78,7 @@ foreach { role master pattern } $centre_stack {
   set y [expr { $y - $height }]
   set x [expr { ($core_x0 + $core_x1 - $width) / 2 }]
   fp_place $inst $x $y MY
-  set y [fp_um [[$inst getBBox] yMin]]
+  set y [expr { [fp_um [[$inst getBBox] yMin]] - $stack_gap }]
   set stack_x $x
   lappend placed $inst
 }
