@@ -1,0 +1,11 @@
+run,date,commit,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lookup-place-1,2026-12-24,bc9e5a9,urpf_lookup,placement,103.2,0,,,,
+top-place-1,2026-12-24,349a02a,urpf_top,placement,-195.0,-648,-11.4,,,
+top-place-2,2026-12-24,fa04fb1,urpf_top,placement,0.7,0,0.0,,,
+lookup-cts-1,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,56.4,0,9.2,,,10787
+lookup-route-1,2026-12-24,work before 5d1e1e7,urpf_lookup,detailed route (stopped),0.8,0,-59.5,0,7,
+lookup-cts-2,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,10.5,0,9.8,,,10842
+lookup-route-2,2026-12-24,work before 5d1e1e7,urpf_lookup,global route (stopped),0.5,0,-27.3,0,,
+lookup-route-3,2026-12-24,work before 5d1e1e7,urpf_lookup,final,23.7,0,-1.8,0,0,10884
+lookup-cts-3,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,46.9,0,20.0,,,10846
+lookup-route-4,2026-12-24,5d1e1e7,urpf_lookup,final,36.4,0,11.1,0,0,10865

@@ -1,0 +1,18 @@
+name,figure,value
+urpf_lookup,bench_cycles,9291
+urpf_lookup,bench_lookups_per_cycle,4
+urpf_lookup,bench_max_latency_cycles,15
+urpf_lookup,bench_workload_end_ns,7252
+urpf_lookup,bench_workload_start_ns,2891
+urpf_lookup,cell_area_um2,1783.56
+urpf_lookup,core_area_um2,19491.9
+urpf_lookup,die_area_um2,20148
+urpf_lookup,excepted_endpoints,0
+urpf_lookup,exceptions,2
+urpf_lookup,hold_slack_ns,0.011146
+urpf_lookup,period_ns,1
+urpf_lookup,power_mw,52.132
+urpf_lookup,setup_slack_ns,0.036397
+urpf_lookup,synth_cells,7773
+urpf_lookup,timed_endpoints,10808
+urpf_lookup,wire_length_um,111696
