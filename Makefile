@@ -48,3 +48,15 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/lookup.def openroad -no_init -exit scripts/picture.tcl
 	PICTURE_DEF=build/picture/lookup.def PICTURE_LEF="$(PICTURE_LEFS)" PICTURE_PNG=doc/layout_lookup.png PICTURE_WIDTH=300 \
 		klayout -zz -r scripts/picture.py
+
+# Sign-off of every level: the partition to GDS and its views, the top to GDS on them, the signoff command
+# on each level, then the project's own checks. The command's own exit status stops the chain only on FAIL.
+.PHONY: signoff signoff-lookup signoff-top
+signoff-lookup: final views
+	signoff run signoff/urpf_lookup.toml --out build/signoff_lookup_full
+
+signoff-top: signoff-lookup final-top views-top
+	signoff run signoff/urpf_top.toml --out build/signoff_top_full
+
+signoff: signoff-top
+	$(MAKE) own-checks
