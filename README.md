@@ -8,28 +8,33 @@ The lookup partition as placed (run `lookup-place-1`, drawn by `make picture`): 
 
 ## Status
 
-The figures below come from commit `ef6ba77` and the runs named. The design is **not signed off**: neither level has been routed yet, so no full `signoff run` exists.
+The partition `urpf_lookup` is **signed off**: a full `signoff run` on its routed GDS at commit `5d1e1e7` (run `lookup-route-4`) ends in SIGNOFF PASS. The top `urpf_top` is placed and closed at placement (run `top-place-2`, commit `fa04fb1`), but not yet routed, so the block as a whole is **not signed off**.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | lookups per cycle | 4.0 | 4.0 | bench `test=workload` |
 | latency | at most 16 cycles | 15 | bench, every request |
-| torn updates under load | none | none seen | bench `test=updates` |
-| core clock, setup at SS | 1.0 GHz | partition +103 ps placed; top -195 ps placed | `lookup-place-1`, `top-place-1` |
-| hold at FF | met | not yet measured after routing | |
-| SLVT share | at most 28% | partition 0%, top 0.3% | placement |
+| torn updates under load | none | none seen | bench `test=updates`, `test=commits` |
+| partition setup at SS, 1.0 GHz | slack at least 0 | +36.4 ps | signoff, `lookup-route-4` |
+| partition hold at FF | slack at least 0 | +11.1 ps | signoff, `lookup-route-4` |
+| top setup at SS | slack at least 0 | +0.7 ps placed, ideal clocks | `top-place-2` |
+| top hold at FF | slack at least 0 | 0.0 ps placed, repaired | `top-place-2` |
+| SLVT share | at most 28% | partition 0.3%, top 0.1% | own check `targets` |
 | partition start utilization | 52% | 52.10% | `lookup-place-1` |
-| partition outline | 1.5:1 | 170.91 x 114.05 um, 1.499:1 | `lookup-place-1` |
-| block outline | 3:1 | 566.19 x 188.73 um, 3.00:1 | `top-place-1` |
-| channels | at most 12 um | 10.29 um | `top-place-1` |
-| routing layers | partition M5, top M7, M8 and M9 power | set in the flow; not routed yet | |
-| static IR drop | 3% (1.0% partition, 2.0% top) | not measured yet | |
-| line and branch coverage | 90% | top 100% and 99.6%, partition 100% and 100% | `signoff --only coverage` |
-| mutants caught | 85% all, 70% control | top 86.7% and 100%, partition 90% and 100% | `signoff --only mutants` |
+| partition outline | 1.5:1 | 173.31 x 116.26 um die, 1.499:1 core | `lookup-route-4` |
+| block outline | 3:1 | 566.19 x 188.73 um, 3.00:1 | `top-place-2` |
+| channels | at most 12 um | 10.3 um | `check_floorplan_top.py` |
+| routing layers | partition M5, top M7, M8 and M9 power | partition M2 to M5 | signoff `routing`, `lookup-route-4` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.70% (estimate, typical SRAM views) | signoff `ir`, `lookup-route-4` |
+| DRC, LVS | clean | partition clean | signoff, `lookup-route-4` |
+| line and branch coverage | 90% | 100% and 100% (both levels' RTL) | signoff `coverage` |
+| mutants caught | 85% all, 70% control | top 90% and 100%, partition 90% and 100% | signoff `mutants` |
 
-Closed: the specification, the protocol models, the RTL of both levels with the testbench (nine runs, all passing), the partition placed on its designed floorplan within the timing target, CI through the partition's placement and the early sign-off of the partition.
+Timing, power and IR figures that rest on the fakeram views are estimates, because those views are typical only.
 
-Open: the top's partition scan-chain ports (-195 ps at placement), the clock trees, routing, GDS, hand-off views and the full sign-off at both levels, and the forced commit that a flood from one /8 can still cause (see the design review, S1). The locked limits plan 44,000 cells for the partition and 24,000 for the top, twice the requirements' estimates of 22,000 and 12,000. The design measures about 8,000 and 22,000, and the plan's size section gives the reasons.
+Closed: the specification, the protocol models, the RTL of both levels with the testbench (eleven runs, all passing), the partition through GDS, hand-off views and sign-off, the top through placement, CI, and the project's own checks on the partition (scan shift, four-state reset, flat timing, targets).
+
+Open: the top's clock tree, routing, GDS, views and full sign-off, flat timing and the scan shift on the routed top, and RTL freeze. The forced commit that a flood from one /8 can still cause is open too (design review, S1). The locked limits plan 44,000 cells for the partition and 24,000 for the top, twice the requirements' estimates of 22,000 and 12,000; the design places about 7,400 logic cells per partition (12,400 with hold buffers) and 23,000 at the top, and the plan's size section gives the reasons.
 
 ## Layout of the repository
 
@@ -56,6 +61,7 @@ The project needs the machine's `signoff` command (sign-off is only what `signof
 | `make model` | Murphi models of the update protocol (outside CI) |
 | `make place` | the partition through placement (`make place-top` for the top) |
 | `make ci-place` | placement with the checks for unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
+| `make signoff` | every level to GDS, the signoff command on each, then `make own-checks` |
 | `make picture` | redraws the layout picture |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
