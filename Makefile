@@ -15,7 +15,9 @@ help:
 	@echo "make test          CI: model tests, sign-off function checks, partition placement, early checks"
 	@echo "make model         protocol model checks (outside CI)"
 	@echo "make place         partition through global placement (BLOCK=urpf_lookup)"
-	@echo "make place-top     top through placement, on views of the placed partition"
+	@echo "make place-top     top through placement, on the routed partition's views"
+	@echo "                   (TOP_PARTITION_FROM=placed: on views of the placed partition, as in CI)"
+	@echo "make route-top     top clock tree and routing; make final-top, views-top for GDS and views"
 	@echo "make check-floorplan-top  placed top against its floorplan and scan targets"
 	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
 

@@ -174,6 +174,8 @@ Power
 
 Partitions use M1 to M5, with M2 rails and M5 straps over cells and macros, and their supply pins on M5. The top routes signals to M7, and its M8 and M9 mesh, fed at the chip's bump points, reaches the partitions' M5 pins through M6 and M7. The 3% static IR-drop limit is split into 1.0% inside a partition and 2.0% in the top, because the drops of the two levels add. For the IR analysis each 256x64, 256x32 and 64x64 macro counts 1.2 mW, each 64x256 2.5 mW and the 2048x39 2 mW.
 
+The chip's bump plan is not yet given, so the top's drop is analysed against an assumed one, which the integration notes ask the chip to confirm: 16 um bumps on an array of 43.2 um across and 37.69 um up, VDD and VSS alternating like a checkerboard, each bump centred on an M9 strap of its own rail and feeding that strap at three points under its pad, 6 um apart. These points are the top's IR sources in its sign-off configuration. A grid fed at every strap end would show less drop than the chip will see.
+
 Size
 ----
 

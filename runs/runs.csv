@@ -9,3 +9,8 @@ lookup-route-2,2026-12-24,work before 5d1e1e7,urpf_lookup,global route (stopped)
 lookup-route-3,2026-12-24,work before 5d1e1e7,urpf_lookup,final,23.7,0,-1.8,0,0,10884
 lookup-cts-3,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,46.9,0,20.0,,,10846
 lookup-route-4,2026-12-24,5d1e1e7,urpf_lookup,final,36.4,0,11.1,0,0,10865
+top-place-3,2026-12-24,work on e3c1f75,urpf_top,placement,23.6,0,-0.0,,,3487
+top-cts-1,2026-12-24,work on e3c1f75,urpf_top,cts,0.6,0,-49.4,,,4032
+top-route-1,2026-12-24,work on e3c1f75,urpf_top,global route (detailed route failed),-9.3,-45.8,15.5,0,,4127
+top-cts-2,2026-12-24,work on e3c1f75,urpf_top,cts,0.3,0,12.5,,,4038
+top-route-2,2026-12-24,work on e3c1f75,urpf_top,global route,-29.5,-4156,18.0,0,,4081

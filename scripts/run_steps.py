@@ -12,8 +12,8 @@ STEPS = [
     ("partition placement", "make ci-place"),
     ("partition floorplan targets", "make check-floorplan"),
     ("partition early", "make early-lookup"),
-    ("top early", "make early-top"),
-    ("top floorplan targets", "make check-floorplan-top"),
+    ("top early", "make early-top TOP_PARTITION_FROM=placed"),
+    ("top floorplan targets", "make check-floorplan-top TOP_PARTITION_FROM=placed"),
 ]
 
 

@@ -16,6 +16,50 @@ partition_slow = "build/urpf_lookup/views/urpf_lookup_SS.lib"
 partition_typical = "build/urpf_lookup/views/urpf_lookup_TT.lib"
 partition_fast = "build/urpf_lookup/views/urpf_lookup_FF.lib"
 
+
+# SUPPLY FEED
+# The chip's bumps over the block are 16 um pads on a 43.2 um by 37.69 um array, VDD and VSS alternating
+# like a checkerboard, each centred on an M9 strap of its own rail. Each bump feeds its strap at three
+# points under its pad, 6 um apart.
+[power]
+sources.VDD = [
+  ["M9", 26.68, 12.85], ["M9", 26.68, 18.85], ["M9", 26.68, 24.85], ["M9", 26.68, 88.23], ["M9", 26.68, 94.23], ["M9", 26.68, 100.23],
+  ["M9", 26.68, 163.61], ["M9", 26.68, 169.61], ["M9", 26.68, 175.61], ["M9", 69.88, 50.54], ["M9", 69.88, 56.54], ["M9", 69.88, 62.54],
+  ["M9", 69.88, 125.92], ["M9", 69.88, 131.92], ["M9", 69.88, 137.92], ["M9", 113.08, 12.85], ["M9", 113.08, 18.85], ["M9", 113.08, 24.85],
+  ["M9", 113.08, 88.23], ["M9", 113.08, 94.23], ["M9", 113.08, 100.23], ["M9", 113.08, 163.61], ["M9", 113.08, 169.61], ["M9", 113.08, 175.61],
+  ["M9", 156.28, 50.54], ["M9", 156.28, 56.54], ["M9", 156.28, 62.54], ["M9", 156.28, 125.92], ["M9", 156.28, 131.92], ["M9", 156.28, 137.92],
+  ["M9", 199.48, 12.85], ["M9", 199.48, 18.85], ["M9", 199.48, 24.85], ["M9", 199.48, 88.23], ["M9", 199.48, 94.23], ["M9", 199.48, 100.23],
+  ["M9", 199.48, 163.61], ["M9", 199.48, 169.61], ["M9", 199.48, 175.61], ["M9", 242.68, 50.54], ["M9", 242.68, 56.54], ["M9", 242.68, 62.54],
+  ["M9", 242.68, 125.92], ["M9", 242.68, 131.92], ["M9", 242.68, 137.92], ["M9", 285.88, 12.85], ["M9", 285.88, 18.85], ["M9", 285.88, 24.85],
+  ["M9", 285.88, 88.23], ["M9", 285.88, 94.23], ["M9", 285.88, 100.23], ["M9", 285.88, 163.61], ["M9", 285.88, 169.61], ["M9", 285.88, 175.61],
+  ["M9", 329.08, 50.54], ["M9", 329.08, 56.54], ["M9", 329.08, 62.54], ["M9", 329.08, 125.92], ["M9", 329.08, 131.92], ["M9", 329.08, 137.92],
+  ["M9", 372.28, 12.85], ["M9", 372.28, 18.85], ["M9", 372.28, 24.85], ["M9", 372.28, 88.23], ["M9", 372.28, 94.23], ["M9", 372.28, 100.23],
+  ["M9", 372.28, 163.61], ["M9", 372.28, 169.61], ["M9", 372.28, 175.61], ["M9", 415.48, 50.54], ["M9", 415.48, 56.54], ["M9", 415.48, 62.54],
+  ["M9", 415.48, 125.92], ["M9", 415.48, 131.92], ["M9", 415.48, 137.92], ["M9", 458.68, 12.85], ["M9", 458.68, 18.85], ["M9", 458.68, 24.85],
+  ["M9", 458.68, 88.23], ["M9", 458.68, 94.23], ["M9", 458.68, 100.23], ["M9", 458.68, 163.61], ["M9", 458.68, 169.61], ["M9", 458.68, 175.61],
+  ["M9", 501.88, 50.54], ["M9", 501.88, 56.54], ["M9", 501.88, 62.54], ["M9", 501.88, 125.92], ["M9", 501.88, 131.92], ["M9", 501.88, 137.92],
+  ["M9", 545.08, 12.85], ["M9", 545.08, 18.85], ["M9", 545.08, 24.85], ["M9", 545.08, 88.23], ["M9", 545.08, 94.23], ["M9", 545.08, 100.23],
+  ["M9", 545.08, 163.61], ["M9", 545.08, 169.61], ["M9", 545.08, 175.61],
+]
+sources.VSS = [
+  ["M9", 24.68, 50.54], ["M9", 24.68, 56.54], ["M9", 24.68, 62.54], ["M9", 24.68, 125.92], ["M9", 24.68, 131.92], ["M9", 24.68, 137.92],
+  ["M9", 67.88, 12.85], ["M9", 67.88, 18.85], ["M9", 67.88, 24.85], ["M9", 67.88, 88.23], ["M9", 67.88, 94.23], ["M9", 67.88, 100.23],
+  ["M9", 67.88, 163.61], ["M9", 67.88, 169.61], ["M9", 67.88, 175.61], ["M9", 111.08, 50.54], ["M9", 111.08, 56.54], ["M9", 111.08, 62.54],
+  ["M9", 111.08, 125.92], ["M9", 111.08, 131.92], ["M9", 111.08, 137.92], ["M9", 154.28, 12.85], ["M9", 154.28, 18.85], ["M9", 154.28, 24.85],
+  ["M9", 154.28, 88.23], ["M9", 154.28, 94.23], ["M9", 154.28, 100.23], ["M9", 154.28, 163.61], ["M9", 154.28, 169.61], ["M9", 154.28, 175.61],
+  ["M9", 197.48, 50.54], ["M9", 197.48, 56.54], ["M9", 197.48, 62.54], ["M9", 197.48, 125.92], ["M9", 197.48, 131.92], ["M9", 197.48, 137.92],
+  ["M9", 240.68, 12.85], ["M9", 240.68, 18.85], ["M9", 240.68, 24.85], ["M9", 240.68, 88.23], ["M9", 240.68, 94.23], ["M9", 240.68, 100.23],
+  ["M9", 240.68, 163.61], ["M9", 240.68, 169.61], ["M9", 240.68, 175.61], ["M9", 283.88, 50.54], ["M9", 283.88, 56.54], ["M9", 283.88, 62.54],
+  ["M9", 283.88, 125.92], ["M9", 283.88, 131.92], ["M9", 283.88, 137.92], ["M9", 327.08, 12.85], ["M9", 327.08, 18.85], ["M9", 327.08, 24.85],
+  ["M9", 327.08, 88.23], ["M9", 327.08, 94.23], ["M9", 327.08, 100.23], ["M9", 327.08, 163.61], ["M9", 327.08, 169.61], ["M9", 327.08, 175.61],
+  ["M9", 370.28, 50.54], ["M9", 370.28, 56.54], ["M9", 370.28, 62.54], ["M9", 370.28, 125.92], ["M9", 370.28, 131.92], ["M9", 370.28, 137.92],
+  ["M9", 413.48, 12.85], ["M9", 413.48, 18.85], ["M9", 413.48, 24.85], ["M9", 413.48, 88.23], ["M9", 413.48, 94.23], ["M9", 413.48, 100.23],
+  ["M9", 413.48, 163.61], ["M9", 413.48, 169.61], ["M9", 413.48, 175.61], ["M9", 456.68, 50.54], ["M9", 456.68, 56.54], ["M9", 456.68, 62.54],
+  ["M9", 456.68, 125.92], ["M9", 456.68, 131.92], ["M9", 456.68, 137.92], ["M9", 499.88, 12.85], ["M9", 499.88, 18.85], ["M9", 499.88, 24.85],
+  ["M9", 499.88, 88.23], ["M9", 499.88, 94.23], ["M9", 499.88, 100.23], ["M9", 499.88, 163.61], ["M9", 499.88, 169.61], ["M9", 499.88, 175.61],
+  ["M9", 543.08, 50.54], ["M9", 543.08, 56.54], ["M9", 543.08, 62.54], ["M9", 543.08, 125.92], ["M9", 543.08, 131.92], ["M9", 543.08, 137.92],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/urpf_top.func.sdc"]

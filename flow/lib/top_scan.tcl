@@ -1,7 +1,10 @@
 # TOP SCAN CLOCK DOMAIN
 # The block port that clocks a register, traced back through buffers, inverters and clock gates
 proc top_clock_port { inst } {
-  set net [[$inst findITerm CLK] getNet]
+  return [top_net_clock_port [[$inst findITerm CLK] getNet]]
+}
+
+proc top_net_clock_port { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     if { $net == "NULL" } {
       return ""

@@ -15,6 +15,7 @@ PARTITION_MACROS = fakeram7_256x32 fakeram_256x64 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_PARTITION_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS) $(PARTITION_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SYNTH_BLACKBOXES = urpf_lookup
+export ADDITIONAL_GDS = $(TOP_PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
@@ -51,7 +52,21 @@ export POST_DETAIL_PLACE_TCL = $(URPF_ROOT)/flow/urpf_top/place.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# Every macro clock pin leaves the clock net for the tree builder. After it, clock.tcl joins the memories
+# to the register tree and each partition to the tree net that balances it by the latency of its view.
+export PRE_CTS_TCL = $(URPF_ROOT)/flow/urpf_top/clock_detach.tcl
+
+# A branch buffer of the register tree that falls over a partition is moved off it by the obstruction
+# check, which put one above the die's north edge, where legalization failed (DPL-0036). Without the
+# check the buffer stays over the partition and legalization moves it to the nearest row.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_top/clock.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+# Clock nets go on M5 to M7, where setup.tcl estimates them
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(URPF_ROOT)/flow/urpf_top/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(URPF_ROOT)/flow/urpf_top/route_repair.tcl

@@ -19,14 +19,17 @@ foreach origin [lrange [dict get $geometry partition_origins] 0 2] {
 }
 
 # UPDATE QUEUE
-# Upright against the north edge, one channel west of partition 0, with its pins facing the engine
+# Upright against the north edge, one channel west of partition 0, with its pins facing the engine. The
+# memories' pins are M4 stubs on the M4 track pitch of 0.048 um from their origin, so a memory stands on
+# the 2.16 um grid, which holds both that pitch and the rows. On the row grid alone the pins fell between
+# tracks, and detailed routing found no path into the register files (DRT-0255).
 set queue [top_instances_of fakeram7_2048x39]
 set queue_master [[lindex $queue 0] getMaster]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set queue_width [expr { double([$queue_master getWidth]) / $dbu }]
 set queue_height [expr { double([$queue_master getHeight]) / $dbu }]
 set queue_x [top_snap_down [expr { $column_right - $channel - $queue_width }] $::top_plan::column_grid]
-set queue_y [top_snap_down [expr { $core_top - $queue_height }] $::top_plan::row_height]
+set queue_y [top_snap_down [expr { $core_top - $queue_height }] $::top_plan::band_grid]
 top_place_macro [lindex $queue 0] $queue_x $queue_y R0
 
 # DROP COUNTERS
@@ -36,7 +39,7 @@ set counter_height [expr { double([[[lindex $counters 0] getMaster] getHeight]) 
 set counter_gap 2.16
 set counter_y $core_top
 foreach inst $counters {
-  set counter_y [top_snap_down [expr { $counter_y - $counter_height }] $::top_plan::row_height]
+  set counter_y [top_snap_down [expr { $counter_y - $counter_height }] $::top_plan::band_grid]
   top_place_macro $inst $core_left $counter_y MY
   set counter_y [expr { $counter_y - $counter_gap }]
 }

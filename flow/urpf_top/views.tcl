@@ -1,52 +1,61 @@
-# PARTITION VIEWS
-# One corner per session. The view of a placed partition has its wires estimated, and that of a partition
-# with a clock tree its propagated clock.
-set corner $::env(TOP_VIEW_CORNER)
-set corner_tag [dict get { slow SS typical TT fast FF } $corner]
-set library_dir $::env(PLATFORM_DIR)/lib/NLDM
-set database $::env(TOP_PARTITION_ODB)
+source $::env(FLOW_VARS)
+set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
+source $::env(SCRIPTS_DIR)/util.tcl
 
-read_db $database
-foreach group { AO INVBUF OA SIMPLE SEQ } {
-  foreach flavour { LVT RVT SLVT } {
-    foreach library_file [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_*] {
-      read_liberty $library_file
-    }
-  }
-}
-foreach macro { fakeram7_256x32 fakeram_256x64 fakeram7_64x256 } {
-  read_liberty $library_dir/$macro.lib
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-# The partition's SDC drives its clock port through a buffer, which write_timing_model would count into
-# every arc (about 25 ps, which hides hold at the top), so the views are written from a copy without it
-set sdc_in [open $::env(TOP_PARTITION_SDC)]
-set sdc_lines [split [read $sdc_in] "\n"]
-close $sdc_in
-set clock_driver [lsearch -regexp $sdc_lines {^set_driving_cell .*\[get_ports clk\]$}]
-if { $clock_driver < 0 } {
-  utl::error FLW 61 "no driving cell on the clock port in $::env(TOP_PARTITION_SDC)"
-}
-set view_sdc $::env(TOP_VIEWS)/urpf_lookup_$corner.sdc
-set sdc_out [open $view_sdc w]
-puts $sdc_out [join [lreplace $sdc_lines $clock_driver $clock_driver] "\n"]
-close $sdc_out
-read_sdc $view_sdc
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+set design $::env(DESIGN_NAME)
 
-regexp {^([0-9])_} [file tail $database] -> stage
-if { $stage >= 3 } {
-  estimate_parasitics -placement
+# LIBRARIES
+# One corner in this session, the partition's view of that corner among them. With several loaded, every
+# view would get the slow clock-to-output.
+set prefix [dict get { SS WC TT TC FF BC } $corner]
+foreach library_file [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library_file
 }
-if { $stage >= 4 } {
-  set_propagated_clock [all_clocks]
+read_liberty $::env(VIEW_PARTITION)/urpf_lookup_$corner.lib
+read_db $::env(VIEW_RESULTS)/6_final.odb
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so the SS session extracts and the other corners read its SPEF
+set spef $views/$design.spef
+if { $corner eq "SS" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
 }
+read_spef $spef
+
+# CONSTRAINTS
+# write_timing_model counts the clock ports' driving cell into every arc, so the constraints are read
+# with set_driving_cell ignored, and the views have ideal drivers
+rename set_driving_cell view_set_driving_cell
+proc set_driving_cell { args } { }
+set ::clock_tree_built 1
+read_sdc $::env(URPF_ROOT)/constraints/urpf_top.func.sdc
+rename set_driving_cell {}
+rename view_set_driving_cell set_driving_cell
+
+# The constraints' set_load is only timed right once the SPEF is read again
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+# The chip applies its own 5% on every cell, this block's view too, so the view leaves out the global
+# derate. The extra 10% on the typical-only memories stays.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# write_timing_model includes the source latency in the model
 set_clock_latency -source 0 [all_clocks]
-utl::info FLW 60 "partition view at $corner from [file tail $database]"
 
-write_timing_model -library_name urpf_lookup_$corner $::env(TOP_VIEWS)/urpf_lookup_$corner.lib
+# TIMING VIEW
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
-# ABSTRACT
-# The partition routes to M5, so the abstract blocks M1 to M5 over the whole outline, pins aside
-if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(TOP_VIEWS)/urpf_lookup.lef
+# ABSTRACT, NETLIST, CONSTRAINTS
+if { $corner eq "SS" } {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
+  write_sdc -no_timestamp $views/$design.sdc
 }

@@ -43,7 +43,7 @@ Open: the top's clock tree, routing, GDS, views and full sign-off, flat timing a
 | `doc/` | plan (specification, floorplan, clocking), interface specification, design review |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `sim/` | behavioural models of the five SRAM macros |
-| `tb/` | the self-checking top-level testbench; `tb/unit/` has unit benches |
+| `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model, its tests and vector generator, and the Murphi protocol models |
 | `tests/cases/` | generated vectors and planted faults for the flow checks |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
