@@ -19,6 +19,7 @@ help:
 	@echo "                   (TOP_PARTITION_FROM=placed: on views of the placed partition, as in CI)"
 	@echo "make route-top     top clock tree and routing; make final-top, views-top for GDS and views"
 	@echo "make check-floorplan-top  placed top against its floorplan and scan targets"
+	@echo "make picture-top  redraws the routed top's layout picture"
 	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
 
 # CI
@@ -49,6 +50,18 @@ picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/lookup.def openroad -no_init -exit scripts/picture.tcl
 	PICTURE_DEF=build/picture/lookup.def PICTURE_LEF="$(PICTURE_LEFS)" PICTURE_PNG=doc/layout_lookup.png PICTURE_WIDTH=300 \
+		klayout -zz -r scripts/picture.py
+
+# Layout picture of the routed top, with the partitions drawn as their abstracts
+PICTURE_TOP_ODB ?= build/urpf_top/results/asap7/urpf_top/base/6_final.odb
+PICTURE_TOP_LEFS = $(addprefix $(CURDIR)/build/platform/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef fakeregfile_64x64.lef) \
+	$(CURDIR)/build/urpf_top/partition/urpf_lookup.lef
+
+picture-top:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_TOP_ODB) PICTURE_DEF=build/picture/top.def openroad -no_init -exit scripts/picture.tcl
+	PICTURE_DEF=build/picture/top.def PICTURE_LEF="$(PICTURE_TOP_LEFS)" PICTURE_PNG=doc/layout_top.png PICTURE_WIDTH=900 \
 		klayout -zz -r scripts/picture.py
 
 # Sign-off of every level: the partition to GDS and its views, the top to GDS on them, the signoff command

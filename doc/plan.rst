@@ -196,4 +196,18 @@ Outlines
 
 The partition's core follows from the first synthesis: 1,073 um2 of standard cells and 9,081 um2 of macros at 52% utilization give 10,154 / 0.52 = 19,527 um2, which at 1.5 high to 1 wide is 114.05 x 170.91 um (run ``lookup-place-1``: 52.10%). A column of four stacked 256x64 banks is 168 um high, so the west and east columns fill the height with 2.9 um to spare, and rows remain under each column so that its straps join the rest of the grid.
 
-The block follows from the partition abstract (116.26 x 173.32 um with its halo and pin margin): four partitions and three channels of 10.29 um are 496.0 um, the west column adds 67.6 um, and a south band of 12.96 um, with 1.08 um core margins and the row grid, gives the die of 566.19 x 188.73 um, 3.00 to 1 (run ``top-place-1``).
+The block follows from the routed partition's abstract (116.26 x 173.31 um with its halo and pin margin): four partitions and three channels of 10.32 um are 496.0 um, the west column adds the rest of the width, and a south band of 12.96 um, with 1.08 um core margins and the row grid, gives the die of 565.38 x 188.46 um, 3.00 to 1 (run ``top-route-3``). The top's own cells (4,091 um2 routed) fill the band, the channels and the west column; its outline is set by the partitions and the channel limit, not by a utilization.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``266e2b0``, the last commit that changed ``rtl/``. The routed runs of both levels (``lookup-route-4``, ``top-route-3``) and the design review call for no RTL change: the partition signs off, and the top's misses (setup on the drop counters, port skew, hold, slew, scan output buffers, IR drop) lie in its clock tree, its repairs and its grid. Review item S1 stays open with the behaviour that the interface specification gives. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and CI (``make test``) runs line and branch coverage of both levels against 90% on every commit.
+
+The outlines are fixed at the freeze:
+
+===============  ======================  ====================  ==========================================
+level            die                     shape                 basis
+===============  ======================  ====================  ==========================================
+``urpf_lookup``  116.26 x 173.31 um      core 1.499 : 1        52.10% start utilization (``lookup-place-1``); 55.7% routed with tree and hold buffers (``lookup-route-4``)
+``urpf_top``     565.38 x 188.46 um      3.00 : 1              four partitions, channels of 10.32 um, south band and west column (``top-route-3``)
+===============  ======================  ====================  ==========================================

@@ -14,3 +14,6 @@ top-cts-1,2026-12-24,work on e3c1f75,urpf_top,cts,0.6,0,-49.4,,,4032
 top-route-1,2026-12-24,work on e3c1f75,urpf_top,global route (detailed route failed),-9.3,-45.8,15.5,0,,4127
 top-cts-2,2026-12-24,work on e3c1f75,urpf_top,cts,0.3,0,12.5,,,4038
 top-route-2,2026-12-24,work on e3c1f75,urpf_top,global route,-29.5,-4156,18.0,0,,4081
+top-cts-3,2026-12-24,702c2a9,urpf_top,cts,-1.3,-1.7,-15.2,,,4032
+top-route-3,2026-12-24,702c2a9,urpf_top,final (signoff),-48.1,-9564,-16.7,0,0,4091
+top-cts-4,2026-12-24,trial on 702c2a9,urpf_top,cts (stopped in repair),-239.7,-153384,-255.7,,,

@@ -16,3 +16,21 @@ urpf_lookup,setup_slack_ns,0.036397
 urpf_lookup,synth_cells,7773
 urpf_lookup,timed_endpoints,10808
 urpf_lookup,wire_length_um,111696
+urpf_top,bench_cycles,9291
+urpf_top,bench_lookups_per_cycle,4
+urpf_top,bench_max_latency_cycles,15
+urpf_top,bench_workload_end_ns,7252
+urpf_top,bench_workload_start_ns,2891
+urpf_top,cell_area_um2,4090.75
+urpf_top,core_area_um2,104928
+urpf_top,die_area_um2,106552
+urpf_top,excepted_endpoints,672
+urpf_top,exceptions,10
+urpf_top,hold_slack_ns,-0.016675
+urpf_top,max_delays_ns,1
+urpf_top,period_ns,1
+urpf_top,power_mw,253.516
+urpf_top,setup_slack_ns,-0.048138
+urpf_top,synth_cells,22042
+urpf_top,timed_endpoints,19332
+urpf_top,wire_length_um,289867

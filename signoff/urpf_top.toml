@@ -1,5 +1,7 @@
 include = "signoff/urpf_top.limits.toml"
 design = "designs/urpf_top.json"
+# The top is read flat with its four partitions, about 100,000 cells, so every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/urpf_top/results/asap7/urpf_top/base/1_2_yosys.v"
