@@ -12,7 +12,7 @@ The routed top (run `top-route-3`, drawn by `make picture-top`, supply straps le
 
 ## Status
 
-The partition `urpf_lookup` is **signed off**: a full `signoff run` on its routed GDS at commit `5d1e1e7` (run `lookup-route-4`) ends in SIGNOFF PASS. The top `urpf_top` is routed to GDS with its hand-off views (run `top-route-3`, flow of commit `702c2a9`), and a full `signoff run --record` on it, made before its misses were listed, ends in **SIGNOFF FAIL**: 25 checks pass, among them DRC, LVS, equivalence, gate-level simulation, crossings, routing and levels, and setup, hold, port skew, slew, port buffers and IR drop miss. Each miss now stands in `signoff/pending`; a later run of the slack and electrical checks alone reads them as OPEN. The full run was not repeated with the list in place. The block as a whole is **not signed off**. The RTL is frozen at commit `266e2b0` (plan, RTL freeze).
+The partition `urpf_lookup` is **signed off**: a full `signoff run` on its routed GDS at commit `5d1e1e7` (run `lookup-route-4`) ends in SIGNOFF PASS. The top `urpf_top` is routed to GDS with its hand-off views (run `top-route-3`, flow of commit `702c2a9`), and a full `signoff run --record` on it, made before its misses were listed, ends in **SIGNOFF FAIL**: 25 checks pass, among them DRC, LVS, equivalence, gate-level simulation, crossings, routing and levels, and setup, hold, port skew, slew, port buffers and IR drop miss. Each miss now stands in `signoff/pending`, and a second full run with the list in place ends in **SIGNOFF OPEN** (26 passed, record included; open: ir, slack, clocks, electrical). Only SIGNOFF PASS is signed off. The block as a whole is **not signed off**. The RTL is frozen at commit `266e2b0` (plan, RTL freeze).
 
 Hand-off views built by make: for each level its GDS (the top's with the four partitions merged), LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, under `build/urpf_lookup/views/` (`make views`, run `lookup-route-4`) and `build/urpf_top/views/` (`make views-top`, run `top-route-3`). The top's views come from a layout that is not signed off.
 
