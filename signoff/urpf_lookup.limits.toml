@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+# Outline fixed at RTL freeze: 116.26 x 173.31 um die from 52% start utilization, 1.5:1 core
+[[goal]]
+figure = "die_area_um2"
+min = 20100
+max = 20200

@@ -83,3 +83,9 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 565.38 x 188.46 um die, 3:1
+[[goal]]
+figure = "die_area_um2"
+min = 106400
+max = 106700
