@@ -8,8 +8,9 @@ BLOCK ?= urpf_lookup
 -include flow/Makefile.top
 -include flow/Makefile.model
 -include flow/Makefile.own
+-include flow/Makefile.handoff
 
-.PHONY: help ci test bench-top bench-lookup early-lookup early-top
+.PHONY: help ci test bench-top bench-lookup early-lookup early-top picture-top
 
 help:
 	@echo "make test          CI: model tests, sign-off function checks, partition placement, early checks"
@@ -19,8 +20,9 @@ help:
 	@echo "                   (TOP_PARTITION_FROM=placed: on views of the placed partition, as in CI)"
 	@echo "make route-top     top clock tree and routing; make eco-top, final-top, views-top for ECO, GDS and views"
 	@echo "make check-floorplan-top  placed top against its floorplan and scan targets"
-	@echo "make picture-top  redraws the routed top's layout picture"
+	@echo "make picture-top   redraws the routed top's layout picture"
 	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
+	@echo "make handoff       every hand-off view of both levels in build/handoff, SDC for each mode"
 
 # CI
 test ci:
@@ -41,18 +43,7 @@ early-top:
 	signoff run signoff/urpf_top.toml --early build/urpf_top/results/asap7/urpf_top/base/3_place.odb --out build/early_top \
 		$(TOP_EARLY_VIEWS)
 
-# Layout picture of the partition for the README
-PICTURE_ODB ?= build/urpf_lookup/results/asap7/urpf_lookup/base/3_place.odb
-PICTURE_LEFS = $(addprefix $(CURDIR)/build/platform/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef fakeram_256x64.lef fakeram7_64x256.lef)
-
-picture:
-	mkdir -p build/picture
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/lookup.def openroad -no_init -exit scripts/picture.tcl
-	PICTURE_DEF=build/picture/lookup.def PICTURE_LEF="$(PICTURE_LEFS)" PICTURE_PNG=doc/layout_lookup.png PICTURE_WIDTH=300 \
-		klayout -zz -r scripts/picture.py
-
-# Layout picture of the routed top, with the partitions drawn as their abstracts
+# Layout picture of the routed top, with the partitions and memories drawn as their outlines
 PICTURE_TOP_ODB ?= build/urpf_top/results/asap7/urpf_top/base/6_final.odb
 PICTURE_TOP_LEFS = $(addprefix $(CURDIR)/build/platform/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef fakeregfile_64x64.lef) \

@@ -2,13 +2,13 @@ run,date,commit,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 lookup-place-1,2026-12-24,bc9e5a9,urpf_lookup,placement,103.2,0,,,,
 top-place-1,2026-12-24,349a02a,urpf_top,placement,-195.0,-648,-11.4,,,
 top-place-2,2026-12-24,fa04fb1,urpf_top,placement,0.7,0,0.0,,,
-lookup-cts-1,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,56.4,0,9.2,,,10787
+lookup-cts-1,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,56.4,0,9.2,,,1706
 lookup-route-1,2026-12-24,work before 5d1e1e7,urpf_lookup,detailed route (stopped),0.8,0,-59.5,0,7,
-lookup-cts-2,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,10.5,0,9.8,,,10842
+lookup-cts-2,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,10.5,0,9.8,,,1761
 lookup-route-2,2026-12-24,work before 5d1e1e7,urpf_lookup,global route (stopped),0.5,0,-27.3,0,,
-lookup-route-3,2026-12-24,work before 5d1e1e7,urpf_lookup,final,23.7,0,-1.8,0,0,10884
-lookup-cts-3,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,46.9,0,20.0,,,10846
-lookup-route-4,2026-12-24,5d1e1e7,urpf_lookup,final,36.4,0,11.1,0,0,10865
+lookup-route-3,2026-12-24,work before 5d1e1e7,urpf_lookup,final,23.7,0,-1.8,0,0,1803
+lookup-cts-3,2026-12-24,work before 5d1e1e7,urpf_lookup,cts,46.9,0,20.0,,,1765
+lookup-route-4,2026-12-24,5d1e1e7,urpf_lookup,final,36.4,0,11.1,0,0,1784
 top-place-3,2026-12-24,work on e3c1f75,urpf_top,placement,23.6,0,-0.0,,,3487
 top-cts-1,2026-12-24,work on e3c1f75,urpf_top,cts,0.6,0,-49.4,,,4032
 top-route-1,2026-12-24,work on e3c1f75,urpf_top,global route (detailed route failed),-9.3,-45.8,15.5,0,,4127

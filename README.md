@@ -2,13 +2,9 @@
 
 Jesolo-URPF is the IPv4 unicast reverse-path forwarding checker of a 12.8 Tb/s line card. Four 800GbE ports each present one request per 1.0 GHz cycle, and the block answers each with a pass or drop verdict 15 cycles later, after walking a five-level trie of customer source prefixes and testing the ingress interface against the matched set's ECMP or feasible-path mask. Updates arrive as a stream and are applied whole, so no lookup ever sees a half-applied change. The block is one top, `urpf_top`, with four hardened lookup partitions, `urpf_lookup`, and 49 SRAM macros, built on ASAP7.
 
-<img src="doc/layout_lookup.png" width="200" alt="placed lookup partition">
-
-The lookup partition as placed (run `lookup-place-1`, drawn by `make picture`): level 1 and 2 bank pairs in the west column, levels 3 and 4 in the east column, the ECMP and feasible masks in the centre, level 0 above the south pins.
-
 <img src="doc/layout_top.png" width="700" alt="routed top">
 
-The routed top (run `top-route-4`, drawn by `make picture-top`): the four partitions in port order under the top's M6 and M7 straps, the drop counter register files and the upright update queue in the west column, the port retiming registers in the south band.
+The routed top (run `top-route-4`, drawn by `make picture-top` without the supply straps): the four partitions in port order (blue), the drop counter register files and the upright update queue (orange) with their logic in the west column, and the port retiming registers in the south band.
 
 ## Status
 
@@ -80,6 +76,7 @@ The project needs the machine's `signoff` command (sign-off is only what `signof
 | `make route-top`, `eco-top`, `final-top`, `views-top` | the top's clock tree and routing, its ECO on the routed database, GDS, and hand-off views |
 | `make ci-place` | placement with the checks for unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
 | `make signoff` | every level to GDS, the signoff command on each, then `make own-checks` |
-| `make picture`, `make picture-top` | redraw the layout pictures |
+| `make picture-top` | redraws the layout picture of the routed top |
+| `make handoff` | gathers every hand-off view of both levels in `build/handoff/`, with an SDC for each mode |
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
