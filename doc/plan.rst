@@ -50,24 +50,24 @@ Pipeline
 
 Edges are counted from the request on the block port in cycle 0.
 
-=====  =================================================================================
-edge   stage
-=====  =================================================================================
-1      top input register
-2      partition input register; enable, mode and foreign interface classified; a commit
-       enters here; level-0 address presented
-3      level-0 read
-4      level-0 entry decoded, level-1 index (base plus ``src[23:18]``) registered
-5, 6   level-1 read of one bank; bank and slot select, overlay select, decode and 11-bit add
-       into the level-2 index
-7, 8   level 2
-9, 10  level 3
-11, 12 level 4, then the set index into the mask macro address
-13     ECMP or feasible row read
-14     256-to-1 mask select by the pre-decoded interface, verdict and events into the
-       partition output register
-15     top output register, verdict on the port in cycle 15
-=====  =================================================================================
+======  =================================================================================
+edge    stage
+======  =================================================================================
+1       top input register
+2       partition input register; enable, mode and foreign interface classified; a commit
+        enters here; level-0 address presented
+3       level-0 read
+4       level-0 entry decoded, level-1 index (base plus ``src[23:18]``) registered
+5, 6    level-1 read of one bank; bank and slot select, overlay select, decode and 11-bit add
+        into the level-2 index
+7, 8    level 2
+9, 10   level 3
+11, 12  level 4, then the set index into the mask macro address
+13      ECMP or feasible row read
+14      256-to-1 mask select by the pre-decoded interface, verdict and events into the
+        partition output register
+15      top output register, verdict on the port in cycle 15
+======  =================================================================================
 
 The latency is 15 cycles against the bound of 16. The spare cycle is kept for splitting the mask select if placed timing needs it. Lookups never stall, so the latency is the same for every request. Once a walk reaches a leaf, an empty or a malformed entry, the remaining levels are not read and the result is carried along.
 
@@ -186,17 +186,21 @@ The chip's bump plan is not yet given, so the top's drop is analysed against an 
 Size
 ----
 
-The requirements estimated about 22,000 placed cells per partition and 12,000 at the top. The first placements (runs ``lookup-place-1`` and ``top-place-1``) measured these figures:
+The requirements estimated about 22,000 placed cells per partition and 12,000 at the top. The first placements (runs ``lookup-place-1`` and ``top-place-1``) measured far other figures, and we correct the planned size to them:
 
-==============  ==========  ========  ============  ==================
-level           planned     placed    flip-flops    cell area um2
-==============  ==========  ========  ============  ==================
-``urpf_lookup`` 22,000      8,054     2,090         1,073 (synthesis)
-``urpf_top``    12,000      22,449    4,259         3,413
-block           100,000     54,665    12,619
-==============  ==========  ========  ============  ==================
+===============  ==========  ==========  ============  ============  ============
+level            estimate    corrected   first placed  routed        flip-flops
+===============  ==========  ==========  ============  ============  ============
+``urpf_lookup``  22,000      8,000       8,054         12,407        2,090
+``urpf_top``     12,000      22,000      22,449        27,014        4,259
+block            100,000     55,000      54,665        76,642        12,619
+===============  ==========  ==========  ============  ============  ============
+
+The routed column comes from run ``signoff-1`` and includes the hold buffers, about 3,700 in each partition.
 
 The partition holds every function of the plan, so we correct its planned size to about 8,000 cells rather than add logic. Its flops are the staging rows (1,056), the pipeline and the port registers. The top is larger than planned because the drop counters keep an 8-bit low count for each of the 256 interfaces (2,048 flops), and because a quarter of its synthesized cells are buffers. ``IF_COUNT`` moves both figures the wrong way: 128 would halve the low counts and shrink the top toward 12,000, but it would also shrink the mask select and take the partitions further from their estimate, and the block total further from 100,000. We keep ``IF_COUNT`` at the planned 256, which gives every port 64 interfaces and the full mask width. The corrected plan is about 8,000 cells per partition and 22,000 at the top, about 55,000 in all.
+
+The limits' ``cells`` setting (44,000 for the partition, 24,000 for the top) is a ceiling, against which sign-off compares the synthesized cells. Both levels stay under it (7,773 and 22,042 synthesized cells in run ``signoff-1``), so the corrected size needs no exception.
 
 Outlines
 --------

@@ -20,3 +20,5 @@ top-cts-4,2026-12-24,trial on 702c2a9,urpf_top,cts (stopped in repair),-239.7,-1
 top-cts-5,2026-12-24,trial on d259b44,urpf_top,global route,1.1,0,20.0,0,,
 top-route-4,2026-12-24,0674f0a,urpf_top,final (signoff),7.0,0,13.0,0,0,4068
 lookup-hold-study-1,2026-12-24,study on a229a66,urpf_lookup,cts (study),46.9,0,20.0,,,1765
+signoff-1,2026-12-24,a229a66,urpf_lookup,final (make signoff),36.4,0,11.1,0,0,1784
+signoff-1,2026-12-24,a229a66,urpf_top,final (make signoff),7.0,0,13.0,0,0,4068

@@ -4,79 +4,87 @@ Jesolo-URPF is the IPv4 unicast reverse-path forwarding checker of a 12.8 Tb/s l
 
 <img src="doc/layout_top.png" width="700" alt="routed top">
 
-The routed top (run `top-route-4`, drawn by `make picture-top` without the supply straps): the four partitions in port order (blue), the drop counter register files and the upright update queue (orange) with their logic in the west column, and the port retiming registers in the south band.
+The routed top of run `signoff-1`, drawn by `make picture-top` without the supply straps: the four partitions in port order (blue), the drop counter register files and the upright update queue (orange) with their logic in the west column, and the port retiming registers in the south band.
 
 ## Status
 
-Both levels are **signed off**. The partition `urpf_lookup` passes a full `signoff run` on its routed GDS at commit `5d1e1e7` (run `lookup-route-4`): SIGNOFF PASS. The top `urpf_top`, with its four partitions merged, passes a full `signoff run --record` on the GDS of run `top-route-4` (flow of commit `0674f0a`, from the floorplan to GDS with its ECO stage): SIGNOFF PASS, 29 checks passed, among them setup and hold in both modes at every corner, port skew, slew, IR drop, DRC, LVS, equivalence and gate-level simulation. The RTL is frozen at commit `266e2b0` (plan, RTL freeze). The signoff list `signoff/pending` lists only the two planned cell counts of the locked limits.
+**Release 1.0, at commit `a229a66`: both levels are signed off.** One `make signoff` on a clean checkout of `a229a66` (run `signoff-1`, 2 h 32 min) built the partition and the top from RTL to GDS, the top's ECO stage included, and gave SIGNOFF PASS at `urpf_lookup` (29 checks) and at `urpf_top` (30 checks), with every own check passing. Every figure below comes from that run. The commits after `a229a66` change no input of any build stage (documents, run records, the hand-off and picture targets, the CI runner), and `make signoff` at the newest commit, in the same folder, ran no stage again.
 
-Hand-off views built by make: for each level its GDS (the top's with the four partitions merged), LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, under `build/urpf_lookup/views/` (`make views`, run `lookup-route-4`) and `build/urpf_top/views/` (`make views-top`, run `top-route-4`).
+The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and an SDC for each mode) are gathered by `make handoff` after `make signoff`. The integration notes list them with what each was built from and which step read it, together with the chip team's checklist and the known limits.
 
-| target | specification | measured | source |
+| target | specification | measured in `signoff-1` | source |
 |---|---|---|---|
 | lookups per cycle | 4.0 | 4.0 | bench `test=workload` |
 | latency | at most 16 cycles | 15 | bench, every request |
 | torn updates under load | none | none seen | bench `test=updates`, `test=commits` |
-| partition setup at SS, 1.0 GHz | slack at least 0 | +36.4 ps | signoff, `lookup-route-4` |
-| partition hold at FF | slack at least 0 | +11.1 ps | signoff, `lookup-route-4` |
-| top setup at SS, 1.0 GHz | slack at least 0 | +7.0 ps | signoff, `top-route-4` |
-| top hold at FF | slack at least 0 | +13.0 ps | signoff, `top-route-4` |
-| flat timing across the hierarchy | slack at least 0 | setup +1.6 ps at SS, hold +12.3 ps at FF; partitions within 10.5 ps of the top's mean clock arrival | own check `flat_timing`, `top-route-4` |
-| port register skew, top | at most 50 ps | 27.0 ps at SS | signoff `clocks`, `top-route-4` |
+| partition setup at SS, 1.0 GHz | slack at least 0 | +36.4 ps | signoff `slack` |
+| partition hold at FF | slack at least 0 | +11.1 ps | signoff `slack` |
+| top setup at SS, 1.0 GHz | slack at least 0 | +7.0 ps | signoff `slack` |
+| top hold at FF | slack at least 0 | +13.0 ps | signoff `slack` |
+| flat timing across the hierarchy | slack at least 0 | setup +1.6 ps at SS, hold +12.3 ps at FF; partitions within 10.5 ps of the top's mean clock arrival | own check `flat_timing` |
+| port register skew | at most 50 ps | partition 30.2 ps, top 27.0 ps at SS | signoff `clocks` |
 | slew | at most 0.32 ns | met at both levels | signoff `electrical` |
 | SLVT share | at most 28% | partition 0.3%, top 0.9% | own check `targets` |
-| partition start utilization | 52% | 52.10% | `lookup-place-1` |
-| partition outline | 1.5:1 | 116.26 x 173.31 um die, 1.499:1 core | `lookup-route-4` |
-| block outline | 3:1 | 565.38 x 188.46 um, 3.00:1 | `top-route-4` |
-| channels | at most 12 um | 10.32 um | own check `targets`, `top-route-4` |
+| partition start utilization | 52% | 52.10% (run `lookup-place-1`) | placement report |
+| partition outline | 1.5:1, 20,100 to 20,200 um2 | 116.26 x 173.31 um, 20,148 um2, 1.499:1 core | signoff `goals` |
+| block outline | 3:1, 106,400 to 106,700 um2 | 565.38 x 188.46 um, 106,552 um2, 3.00:1 | signoff `goals` |
+| channels | at most 12 um | 10.32 um | own check `targets` |
 | routing layers | partition M5, top M7, M8 and M9 power | partition M2 to M5, top M2 to M7 | signoff `routing` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.70%, top 1.86% (13.0 mV) | signoff `ir`, `lookup-route-4`, `top-route-4` |
-| DRC, LVS | clean | clean at both levels | signoff, `lookup-route-4`, `top-route-4` |
-| scan shift through every chain | every bit | 4 partition chains, 24 top chains, 0 wrong | own check `scan_shift`, `top-route-4` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.70%, top 1.86% (13.0 mV), 2.55% in all | signoff `ir`, own check `targets` |
+| DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
+| scan shift through every chain | every bit | 4 partition chains and 24 block chains, 0 wrong | own check `scan_shift` |
 | control outputs after reset | never unknown | none unknown | own check `reset_x` (Icarus) |
-| line and branch coverage | 90% | 100% and 100% (both levels' RTL) | signoff `coverage` |
-| mutants caught | 85% all, 70% control | top 90% and 100%, partition 90% and 100% | signoff `mutants` |
+| line and branch coverage | 90% | 100% and 100% at both levels | signoff `coverage` |
+| mutants caught | 85% all, 70% control | 90% and 100% at both levels | signoff `mutants` |
+| power at TT, bench workload | reported, no limit | partition 52.1 mW, top 255.2 mW (240.2 in macros) | signoff `power` |
 
-Timing, power and IR figures that rest on the fakeram views are estimates, because those views are typical only. The top's IR drop is analysed against an assumed bump array (plan, Power), and the sign-off analysis draws each partition's whole current at the middle of its supply pins, where the top places an M6 strap pair. The top's figures come from run `top-route-4` on the flow of commit `0674f0a`.
+Timing, power and IR figures that rest on the fakeram views are estimates, because those views are typical only, and the kit's memories have no layout, so both GDS files hold them as empty cells. The top's IR drop is analysed against an assumed bump array (plan, Power), and the sign-off analysis draws each partition's whole current at the middle of its supply pins, where the top places an M6 strap pair.
 
-Closed: the specification, the protocol models, the RTL of both levels with the testbench (eleven runs, all passing) and its freeze, both levels through GDS, hand-off views and sign-off, CI, and the project's own checks (scan shift, four-state reset, flat timing, SLVT share, floorplan targets and the IR split, all passing on `top-route-4`).
+### Size
 
-The top's clock tree is the project's own trunk with the tree builder below its taps (plan, Clock trees, and run `top-cts-5`), and the last setup, hold and slew repairs are a scripted ECO stage on the routed database (`make eco-top`, run `top-route-4`).
+The requirements estimated about 22,000 placed cells per partition and 12,000 at the top, about 100,000 for the block. The partition holds every function of the plan in 7,424 logic cells (12,407 placed, of which about 3,700 are hold buffers), and the top places 27,014, so we correct the planned size to about 8,000 logic cells per partition and 22,000 at the top rather than pad the design. The top is larger than estimated because the drop counters keep an 8-bit low count for each of the 256 interfaces and a quarter of its synthesized cells are buffers (plan, Size). The limits' `cells` setting is a ceiling on the synthesized cells, which both levels meet.
 
-Open:
+### Closed
 
-- The forced commit that a flood from one /8 can still cause (design review, S1).
-- The locked limits plan 44,000 cells for the partition and 24,000 for the top, twice the requirements' estimates of 22,000 and 12,000; the design places about 7,400 logic cells per partition (12,400 with hold buffers) and 27,000 at the top, and the plan's size section gives the reasons. Both stand in `signoff/pending`.
-- The top's setup slack at SS is +7.0 ps. The ECO stage routes every wire again, which moved setup by 18 ps in run `top-route-4`, and the threshold swaps that follow it close the rest, so a later change to the top may need more than one ECO round.
+The specification, the protocol models, the RTL of both levels with its testbench and freeze (commit `266e2b0`), both levels through GDS with sign-off from one clean run, the hand-off views and integration notes, CI, and the project's own checks: scan shift through every chain, four-state reset, flat timing across the hierarchy, SLVT share, floorplan targets and the IR split. The top's clock tree is the project's own trunk with the tree builder below its taps (plan, Clock trees), and its last setup, hold and slew repairs are a scripted ECO stage on the routed database (`make eco-top`).
+
+### Open
+
+- The forced commit that a flood from one /8 at line rate can still cause (design review, S1). Setting `WAIT` to 0 avoids it at the cost of a stalled update stream for as long as the flood lasts (integration notes, Known limits).
+- The top's setup slack at SS is +7.0 ps. The ECO stage routes every wire again, which moves setup by about 18 ps, and threshold swaps close the rest, so a later change to the top may need more than one ECO round.
+- The partition's tree stage adds about 3,700 hold buffers, about 30% of its placed cells, mostly on SRAM inputs and scan hops. Run `lookup-hold-study-1` finds the cause (the fakeram's flat 55 ps hold with a late SRAM clock, and a 20 ps repair margin on every scan hop) and proposes a fix that is not yet made.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `doc/` | plan (specification, floorplan, clocking), interface specification, design review |
+| `doc/` | plan (specification, floorplan, clocking), interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `sim/` | behavioural models of the five SRAM macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model, its tests and vector generator, and the Murphi protocol models |
 | `tests/cases/` | generated vectors and planted faults for the flow checks |
 | `constraints/` | SDC of each level, by mode (`func`, `shift`) |
-| `flow/` | make fragments, the Tcl flow library and each block's setup, floorplan, power, placement and clock scripts |
+| `flow/` | make fragments, the Tcl flow library and each block's setup, floorplan, power, placement, clock and ECO scripts |
+| `scripts/` | the project's own checks, the CI runner and the picture script |
 | `signoff/` | sign-off configuration of each level and the locked limits |
-| `runs/` | run records |
+| `runs/` | run records, the run table and the recorded sign-off figures |
 
 ## Use
 
-The project needs the machine's `signoff` command (sign-off is only what `signoff run` passes), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, Verilator, KLayout, and `rumur` for the protocol models.
+The project needs the machine's `signoff` command (sign-off is only what `signoff run` passes), OpenROAD-flow-scripts with its asap7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and `rumur` for the protocol models.
 
 | command | what it does |
 |---|---|
 | `make test` | the CI test: model tests, bench, coverage and mutants on both levels, partition through placement with its checks, early sign-off of both levels |
+| `make signoff` | every level from a clean checkout to GDS, the signoff command on each, then `make own-checks` |
+| `make handoff` | gathers every hand-off view of both levels in `build/handoff/`, with an SDC for each mode |
 | `make model` | Murphi models of the update protocol (outside CI) |
 | `make place` | the partition through placement (`make place-top` for the top) |
 | `make route-top`, `eco-top`, `final-top`, `views-top` | the top's clock tree and routing, its ECO on the routed database, GDS, and hand-off views |
 | `make ci-place` | placement with the checks for unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
-| `make signoff` | every level to GDS, the signoff command on each, then `make own-checks` |
 | `make picture-top` | redraws the layout picture of the routed top |
-| `make handoff` | gathers every hand-off view of both levels in `build/handoff/`, with an SDC for each mode |
+
+Stages run again only when the content of their inputs changes. `make signoff` takes about 2 h 32 min at the pinned thread counts (8 for the partition, 6 for the top).
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
