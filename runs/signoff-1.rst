@@ -89,3 +89,5 @@ After the run
 -------------
 
 In the same folder, ``make handoff`` gathered every view of both levels into ``build/handoff/`` in 1 min 7 s and ran no stage again, and ``make picture-top`` drew the same picture as the one committed. The stamps hash each input file by its absolute path, so a checkout in another folder builds every stage again. That repeats work but never skips it.
+
+After the commits that followed ``a229a66`` (documents, run records, the CI runner, the hand-off and picture targets), ``make signoff`` ran again in the same folder at ``aa6bbb4``. It ran no stage again, and in 19 minutes ``signoff run`` passed both levels and the own checks passed, with every figure as above except the simulation's wall time.
