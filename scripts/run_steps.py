@@ -7,13 +7,16 @@ import threading
 import time
 from pathlib import Path
 
-# The function checks run beside partition placement, so they get the cores that its eight threads leave
-FUNCTION_CORES = max(1, len(os.sched_getaffinity(0)) - 8)
+# The mutant proofs stop at a wall-clock limit, so the function checks run first and alone, with every
+# core, and the flow lanes start once they have ended. A loaded machine then cannot turn a proof into a
+# survivor.
+FUNCTION_CORES = len(os.sched_getaffinity(0))
+FIRST_LANE = "function"
 
 # STEPS
-# Steps of one lane run in order. Lanes run side by side, and a lane may wait for the first command of a
-# step in another lane: the top is placed on the partition's placed database, so it starts once the
-# partition is placed and does not wait for the partition's own checks.
+# Steps of one lane run in order. The other lanes run side by side after the first, and a lane may wait
+# for the first command of a step in another lane: the top is placed on the partition's placed database,
+# so it starts once the partition is placed and does not wait for the partition's own checks.
 STEPS = [
     ("model tests", ["python3 -m pytest -q model"], "function", None),
     ("partition function", [f"signoff run signoff/urpf_lookup.toml --only lock,design,bench,coverage,mutants "
@@ -70,6 +73,8 @@ def run_step(step, log_folder):
 
 def run_lane(steps, chosen, lane_done, log_folder):
     try:
+        if steps[0].lane != FIRST_LANE and FIRST_LANE in lane_done:
+            lane_done[FIRST_LANE].wait()
         for step in steps:
             waited = chosen.get(step.after)
             if waited:

@@ -63,3 +63,26 @@ load_ff = 4
 what = "unread_input"
 names = ["req_data[62]", "req_data[63]"]
 reason = "bits 63:62 of the request word are reserved and ignored by the partition"
+
+# RELEASE 1.1 GOALS
+# Area and power recovery against release 1.0 (run signoff-1: 12,407 placed cells, 1,783.6 um2 of cells,
+# 52.1 mW, setup +36.4 ps at SS), with no setup margin given away
+[[goal]]
+figure = "placed_cells"
+max = 9500
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1500
+
+[[goal]]
+figure = "power_mw"
+max = 52.09
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

@@ -191,3 +191,22 @@ reason = "access payload, loaded before the request rises and held until the han
 scheme = "qualified"
 from = ["u_control.u_registers.response_data", "u_control.u_registers.response_error"]
 reason = "response payload, loaded as the acknowledge rises and held until the next request, taken once the synchronised acknowledge arrives"
+
+# RELEASE 1.1 GOALS
+# No more cells or cell area than release 1.0 (run signoff-1: 27,014 placed cells, 4,067.5 um2), and its
+# setup margin of +7.0 ps at SS kept
+[[goal]]
+figure = "placed_cells"
+max = 27014
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4067.5
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.007
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

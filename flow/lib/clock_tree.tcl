@@ -1,8 +1,7 @@
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own and balances it coarsely against the registers.
 # The macro clock pins are taken off the clock net before the tree is built and joined afterwards to the
-# register tree through a leaf buffer of their own, so that a macro is clocked with the registers
-# around it.
+# tree through a leaf buffer of their own.
 proc ct_macro_clock_pins { } {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -53,7 +52,7 @@ proc ct_ungated { net } {
 
 proc ct_register_leaf_nets { } {
   # Nets that a clock buffer drives, that reach a register's clock pin directly and that no clock gate
-  # comes before, since the SRAMs take the free-running clock
+  # comes before
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -73,28 +72,55 @@ proc ct_register_leaf_nets { } {
   return $leaves
 }
 
-proc ct_leaf_buffer_inputs { } {
-  # Input pins of the buffers that drive the register leaf nets, one level above the registers
-  set inputs {}
-  dict for {net_name driver} [ct_register_leaf_nets] {
-    lappend inputs [[$driver getInst] findITerm A]
-  }
-  return $inputs
-}
-
 proc ct_center { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+proc ct_gate_root_net { } {
+  # The net one buffer below the clock port on the way to the clock gates, the earliest tree net
+  # that reaches across the core
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set below "NULL"
+    for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+      if { [llength [$net getBTerms]] } {
+        return $below
+      }
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      set below $net
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return "NULL"
+}
+
 proc ct_attach_macro_clocks { buffer_master } {
-  # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the nearest
-  # register leaf buffer, so that it is clocked through as many buffers as the registers and no leaf net
-  # carries a long stub to a macro pin
+  # Each SRAM gets a leaf buffer of its own on the root net of the clock gates' tree, so that it is
+  # clocked two buffers after the port and ahead of the registers that launch its write data. The
+  # buffer stands midway between the pin and the nearest load of that net, which splits the long wire
+  # between the root net and the buffer's own net.
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
-  set inputs [ct_leaf_buffer_inputs]
-  if { ![llength $inputs] } {
-    utl::error FLW 81 "no register leaf buffer found for the macro clock pins"
+  set root [ct_gate_root_net]
+  if { $root == "NULL" } {
+    utl::error FLW 81 "no clock gate tree root found for the macro clock pins"
+  }
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
   }
   set dbu [$block getDbUnitsPerMicron]
   set index 0
@@ -105,16 +131,16 @@ proc ct_attach_macro_clocks { buffer_master } {
     lassign [ct_center [$iterm getBBox]] pin_x pin_y
     set best "NULL"
     set best_distance 0
-    foreach input $inputs {
-      lassign [ct_center [[$input getInst] getBBox]] x y
+    foreach load $loads {
+      lassign [ct_center [[$load getInst] getBBox]] x y
       set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
       if { $best == "NULL" || $distance < $best_distance } {
-        set best $input
+        set best $load
         set best_distance $distance
       }
     }
 
-    # Beside the pin, outside the macro, on the side that the pin faces
+    # Outside the macro on the side that the pin faces, then halfway to the nearest load
     set box [$macro getBBox]
     set gap [expr { round(0.5 * $dbu) }]
     if { $pin_x > ([$box xMin] + [$box xMax]) / 2 } {
@@ -122,16 +148,29 @@ proc ct_attach_macro_clocks { buffer_master } {
     } else {
       set x [expr { [$box xMin] - $gap - [$master getWidth] }]
     }
+    lassign [[$best getInst] getLocation] load_x load_y
+    set x [expr { ($x + $load_x) / 2 }]
+    set y [expr { ($pin_y + $load_y) / 2 }]
+
     set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation $x $pin_y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 82 [format "%s/%s on %s behind %s, %.1f um from its leaf buffer" $inst_name $pin_name \
-      [$buffer getName] [[$best getNet] getName] [expr { double($best_distance) / $dbu }]]
+    utl::info FLW 82 [format "%s/%s on %s from %s, %.1f um from its nearest load" $inst_name $pin_name \
+      [$buffer getName] [$root getName] [expr { double($best_distance) / $dbu }]]
     incr index
+  }
+}
+
+proc ct_report_macro_clock_slew { } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clkbuf_macro_* [$inst getName]] } {
+      set pin [get_pins [$inst getName]/A]
+      utl::info FLW 83 [format "%s input slew %.1f ps" [$inst getName] [sta::pin_property $pin slew_max_rise]]
+    }
   }
 }

@@ -48,24 +48,32 @@ proc scan_swap_flops { enable_port } {
   return $swapped
 }
 
-# SCAN STITCH
-# The core is cut into as many vertical bands as chains, each holding the same number of flops. A chain runs
-# north through the west half of its band and back south through the east half, in short rows, so that
-# it starts and ends near its scan ports on the south edge.
-proc scan_chain_order { flops row_height } {
+# SCAN ORDER
+proc scan_serpentine { items pitch } {
+  # Items {x y payload} in rows of the given pitch, west to east and back
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set row [expr { $y / $pitch }]
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] [lindex $item 2]]
+  }
+  return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $item 2 }]
+}
+
+proc scan_loop { items pitch } {
+  # Items {x y payload} north through the west half and back south through the east half, in rows of the
+  # given pitch, so that the run starts and ends at its south side
+  set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
+  set middle [lindex $xs [expr { [llength $xs] / 2 }]]
   set west {}
   set east {}
-  set xs [lsort -integer [lmap flop $flops { lindex [$flop getLocation] 0 }]]
-  set middle [lindex $xs [expr { [llength $xs] / 2 }]]
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set row [expr { $y / $row_height }]
+  foreach item $items {
+    lassign $item x y payload
+    set row [expr { $y / $pitch }]
     if { $x < $middle } {
-      set key [expr { $row % 2 ? -$x : $x }]
-      lappend west [list $row $key $flop]
+      lappend west [list $row [expr { $row % 2 ? -$x : $x }] $payload]
     } else {
-      set key [expr { $row % 2 ? $x : -$x }]
-      lappend east [list [expr { -$row }] $key $flop]
+      lappend east [list [expr { -$row }] [expr { $row % 2 ? $x : -$x }] $payload]
     }
   }
   set ordered {}
@@ -75,6 +83,206 @@ proc scan_chain_order { flops row_height } {
     }
   }
   return $ordered
+}
+
+proc scan_pitch { items } {
+  # Row pitch for items spread evenly over their bounding box
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set area [expr { (double([tcl::mathfunc::max {*}$xs]) - [tcl::mathfunc::min {*}$xs] + 1) * \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1) }]
+  return [expr { max(1, int(sqrt($area / [llength $items]))) }]
+}
+
+proc scan_centre { flops } {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr { $sum_x / [llength $flops] }] [expr { $sum_y / [llength $flops] }]]
+}
+
+proc scan_cut { items parts } {
+  set result {}
+  set total [llength $items]
+  for { set part 0 } { $part < $parts } { incr part } {
+    lappend result [lrange $items [expr { $part * $total / $parts }] [expr { ($part + 1) * $total / $parts - 1 }]]
+  }
+  return $result
+}
+
+# SCAN CHAINS BY CLOCK BRANCH
+# The free-running flops and the gated flops get chains of their own, in proportion to their counts, so that
+# no chain steps between the two trees. The free-running flops are cut into bands by x, one for each of
+# their chains. The gated flops go gate by gate, with the gates in order of x, and are cut into equal
+# parts, so that at most the gate at a cut is split between two chains. A hop inside one branch shares
+# most of its clock path, so its hold check gets the common path credited back. Every chain runs north
+# and back south, so that it starts and ends near its scan ports on the south edge.
+proc scan_branch_chains { flops chains row_height } {
+  set free {}
+  set gates {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    if { [llength [$net getBTerms]] } {
+      lappend free $flop
+    } else {
+      dict lappend gates [$net getName] $flop
+    }
+  }
+  if { [llength $free] == [llength $flops] || $chains == 1 } {
+    set free_chains $chains
+  } elseif { [llength $free] == 0 } {
+    set free_chains 0
+  } else {
+    set free_chains [expr { min($chains - 1, max(1, round(double($chains) * [llength $free] / [llength $flops]))) }]
+  }
+
+  set result {}
+  if { $free_chains } {
+    set members $free
+    if { $chains == 1 } {
+      set members $flops
+    }
+    set by_x [lsort -command { apply { { a b } {
+      expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
+    } } } $members]
+    foreach band [scan_cut $by_x $free_chains] {
+      lappend result [scan_loop [lmap flop $band { concat [$flop getLocation] $flop }] $row_height]
+    }
+  }
+  if { $free_chains < $chains } {
+    set units {}
+    dict for { name members } $gates {
+      set items [lmap flop $members { concat [$flop getLocation] $flop }]
+      lappend units [concat [scan_centre $members] [list [scan_serpentine $items [scan_pitch $items]]]]
+    }
+    set sequence {}
+    foreach unit [lsort -integer -index 0 $units] {
+      foreach flop [lindex $unit 2] {
+        lappend sequence [list $flop [[[$flop findITerm CLK] getNet] getName]]
+      }
+    }
+    foreach part [scan_cut $sequence [expr { $chains - $free_chains }]] {
+      set pieces {}
+      foreach entry $part {
+        dict lappend pieces [lindex $entry 1] [lindex $entry 0]
+      }
+      set items {}
+      dict for { name members } $pieces {
+        lappend items [concat [scan_centre $members] [list $members]]
+      }
+      set ordered {}
+      foreach members [scan_loop $items [scan_pitch $items]] {
+        set ordered [concat $ordered $members]
+      }
+      lappend result $ordered
+    }
+  }
+  return $result
+}
+
+# SCAN ORDER OF A TOP
+# Flops by clock branch in one sequence: the free-running flops first, in one branch for each region that
+# the command names, then the flops of each clock gate in one run
+proc scan_branch_order { flops { region_command "" } } {
+  set groups {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    if { ![llength [$net getBTerms]] } {
+      dict lappend groups [list gated [$net getName]] $flop
+    } elseif { $region_command ne "" } {
+      dict lappend groups [list free [{*}$region_command $flop]] $flop
+    } else {
+      dict lappend groups [list free ""] $flop
+    }
+  }
+
+  # Each branch in rows about as far apart as its flops, then the branches by their centres
+  set branches { free {} gated {} }
+  dict for { key members } $groups {
+    set items [lmap flop $members { concat [$flop getLocation] $flop }]
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    set count [llength $items]
+    dict lappend branches [lindex $key 0] [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] \
+      [scan_serpentine $items [scan_pitch $items]]]
+  }
+  set ordered {}
+  foreach kind { free gated } {
+    set kind_branches [dict get $branches $kind]
+    if { [llength $kind_branches] } {
+      foreach members [scan_serpentine $kind_branches [scan_pitch $kind_branches]] {
+        set ordered [concat $ordered $members]
+      }
+    }
+  }
+  return $ordered
+}
+
+# SCAN STITCH
+proc scan_stitch { in_bus out_bus chains report } {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      lappend flops $inst
+    }
+  }
+  if { [llength $flops] < $chains } {
+    utl::error FLW 20 "only [llength $flops] scan flops for $chains chains"
+  }
+  set row_height [expr { 4 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+  set order [scan_branch_chains $flops $chains $row_height]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $report w]
+  puts $out "chain length first last wire_um tree_crossings"
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set ordered [lindex $order $chain]
+    set in_bterm [$block findBTerm "${in_bus}\[$chain\]"]
+    set previous [$in_bterm getNet]
+    set box [$in_bterm getBBox]
+    set px [$box xCenter]
+    set py [$box yCenter]
+    set previous_free ""
+    set crossings 0
+    set wire 0
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      if { [$si getNet] != "NULL" } {
+        $si disconnect
+      }
+      $si connect $previous
+      set qn [$flop findITerm QN]
+      set previous [$qn getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block "scan_net_[$flop getName]"]
+        $qn connect $previous
+      }
+      set free [llength [[[$flop findITerm CLK] getNet] getBTerms]]
+      if { $previous_free ne "" && $free != $previous_free } {
+        incr crossings
+      }
+      set previous_free $free
+      lassign [$flop getLocation] x y
+      set wire [expr { $wire + abs($x - $px) + abs($y - $py) }]
+      set px $x
+      set py $y
+    }
+    set out_bterm [$block findBTerm "${out_bus}\[$chain\]"]
+    scan_disconnect_port $out_bterm
+    $out_bterm connect $previous
+    puts $out [format "%d %d %s %s %.0f %d" $chain [llength $ordered] [[lindex $ordered 0] getName] \
+      [[lindex $ordered end] getName] [expr { double($wire) / $dbu }] $crossings]
+  }
+  close $out
+  utl::info FLW 21 "scan stitch: [llength $flops] flops in $chains chains by clock branch, see $report"
 }
 
 proc scan_remove_dangling { net } {
@@ -114,63 +322,4 @@ proc scan_disconnect_port { bterm } {
   }
   $bterm disconnect
   scan_remove_dangling $net
-}
-
-proc scan_stitch { in_bus out_bus chains report } {
-  set block [ord::get_db_block]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
-      lappend flops $inst
-    }
-  }
-  if { [llength $flops] < $chains } {
-    utl::error FLW 20 "only [llength $flops] scan flops for $chains chains"
-  }
-
-  # Bands by x, equal in count
-  set by_x [lsort -command { apply { { a b } {
-    expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
-  } } } $flops]
-  set total [llength $by_x]
-  set row_height [expr { 4 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
-  set out [open $report w]
-  puts $out "chain length first last wire_um"
-  for { set chain 0 } { $chain < $chains } { incr chain } {
-    set first [expr { $chain * $total / $chains }]
-    set last [expr { ($chain + 1) * $total / $chains - 1 }]
-    set ordered [scan_chain_order [lrange $by_x $first $last] $row_height]
-
-    set in_net [[$block findBTerm "${in_bus}\[$chain\]"] getNet]
-    set previous $in_net
-    set wire 0
-    set previous_location [[$block findBTerm "${in_bus}\[$chain\]"] getBBox]
-    set px [$previous_location xCenter]
-    set py [$previous_location yCenter]
-    foreach flop $ordered {
-      set si [$flop findITerm SI]
-      if { [$si getNet] != "NULL" } {
-        $si disconnect
-      }
-      $si connect $previous
-      set qn [$flop findITerm QN]
-      set previous [$qn getNet]
-      if { $previous == "NULL" } {
-        set previous [odb::dbNet_create $block "scan_net_[$flop getName]"]
-        $qn connect $previous
-      }
-      lassign [$flop getLocation] x y
-      set wire [expr { $wire + abs($x - $px) + abs($y - $py) }]
-      set px $x
-      set py $y
-    }
-    set out_bterm [$block findBTerm "${out_bus}\[$chain\]"]
-    scan_disconnect_port $out_bterm
-    $out_bterm connect $previous
-    set dbu [$block getDbUnitsPerMicron]
-    puts $out [format "%d %d %s %s %.0f" $chain [llength $ordered] [[lindex $ordered 0] getName] \
-      [[lindex $ordered end] getName] [expr { double($wire) / $dbu }]]
-  }
-  close $out
-  utl::info FLW 21 "scan stitch: $total flops in $chains chains, see $report"
 }

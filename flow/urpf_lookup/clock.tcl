@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(URPF_ROOT)/constraints/urpf_lookup.flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+ct_report_macro_clock_slew
 stage_report_timing 4_cts_tree
 
 # REPAIR

@@ -48,9 +48,9 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(URPF_ROOT)/flow/urpf_lookup/clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_lookup/clock.tcl
-# Sign-off read 12 ps less hold on an SRAM write input than the flow's estimate, and the partition must
-# keep 4 to 6 ps of its own for flat timing, so repair aims 20 ps above zero
-export HOLD_SLACK_MARGIN = 20
+# The partition keeps 4 to 6 ps of hold for flat timing at the top, so repair aims 10 ps above zero. The
+# SRAM inputs get more in the flow's constraints.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

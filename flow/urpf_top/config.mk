@@ -64,7 +64,8 @@ export PRE_CTS_TCL = $(URPF_ROOT)/flow/urpf_top/clock_detach.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_top/clock.tcl
-export HOLD_SLACK_MARGIN = 20
+# Repair aims 10 ps above zero, and the memory inputs get more in the flow's constraints
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

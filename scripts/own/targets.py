@@ -15,6 +15,9 @@ SLVT_LIMIT_PCT = 28.0
 IR_LIMIT_PCT = {"lookup": 1.0, "top": 2.0}
 IR_TOTAL_PCT = 3.0
 
+# Release 1.1: hold buffers over every repair stage, at most the partition's goal and the top's count in 1.0
+HOLD_BUFFER_LIMIT = {"lookup": 800, "top": 3650}
+
 LEVELS = {
     "lookup": {"results": "build/urpf_lookup/results/asap7/urpf_lookup/base",
                "reports": "build/urpf_lookup/reports/asap7/urpf_lookup/base",
@@ -24,7 +27,8 @@ LEVELS = {
             "config": "flow/urpf_top/config.mk", "signoff": "build/signoff_top_full"},
 }
 
-# Cells by master on the final database. Fill, tap and decap cells (no signal pin) and macros are not counted.
+# Cells by master and name on the final database. Fill, tap and decap cells (no signal pin) and macros are not
+# counted.
 COUNT = r"""
 read_db $::env(OWN_ODB)
 set out [open $::env(OWN_COUNTS) w]
@@ -35,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach mterm [$master getMTerms] {
     if { [$mterm getSigType] ni {POWER GROUND} } { set signal 1 }
   }
-  if { $signal } { puts $out [$master getName] }
+  if { $signal } { puts $out "[$master getName] [$inst getName]" }
 }
 close $out
 """
@@ -57,9 +61,10 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def slvt_share(checker, level, odb):
+def cell_counts(checker, level, odb):
     if not odb.is_file():
         checker.check(False, f"{level} SLVT share: no {odb}")
+        checker.check(False, f"{level} hold buffers: no {odb}")
         return
     with tempfile.TemporaryDirectory() as folder:
         script = Path(folder) / "count.tcl"
@@ -67,13 +72,19 @@ def slvt_share(checker, level, odb):
         script.write_text(COUNT)
         done = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True, text=True,
                               env={**os.environ, "OWN_ODB": str(odb), "OWN_COUNTS": str(counts)}, timeout=900)
-        masters = counts.read_text().split() if counts.is_file() else []
-    if done.returncode != 0 or not masters:
+        cells = [line.split() for line in counts.read_text().splitlines()] if counts.is_file() else []
+    if done.returncode != 0 or not cells or any(len(cell) != 2 for cell in cells):
         checker.check(False, f"{level} SLVT share: openroad could not count the cells of {odb}")
+        checker.check(False, f"{level} hold buffers: openroad could not count the cells of {odb}")
         return
-    slvt = sum(name.endswith("_ASAP7_75t_SL") for name in masters)
-    share = 100.0 * slvt / len(masters)
-    checker.check(share <= SLVT_LIMIT_PCT, f"{level} SLVT share: {slvt} of {len(masters)} cells, {share:.1f}%, limit {SLVT_LIMIT_PCT:.0f}%")
+    slvt = sum(master.endswith("_ASAP7_75t_SL") for master, _ in cells)
+    share = 100.0 * slvt / len(cells)
+    checker.check(share <= SLVT_LIMIT_PCT, f"{level} SLVT share: {slvt} of {len(cells)} cells, {share:.1f}%, limit {SLVT_LIMIT_PCT:.0f}%")
+
+    # The resizer names every hold buffer hold<N>, at each stage that repairs hold
+    hold = sum(name.startswith("hold") and name[4:].isdigit() for _, name in cells)
+    checker.check(hold <= HOLD_BUFFER_LIMIT[level], f"{level} hold buffers: {hold} of {len(cells)} cells, "
+                  f"limit {HOLD_BUFFER_LIMIT[level]}")
 
 
 # The floorplan checks of CI cover utilization at the floorplan, outlines, channels, pin sides and the south order.
@@ -152,7 +163,7 @@ def main():
 
     checker = Checker()
     for level, odb in odbs.items():
-        slvt_share(checker, level, odb)
+        cell_counts(checker, level, odb)
         floorplan(checker, level, placed[level], folder)
     ir_drop(checker, odbs)
 
