@@ -106,10 +106,11 @@ proc ct_gate_root_net { } {
 }
 
 proc ct_attach_macro_clocks { buffer_master } {
-  # Each SRAM gets a leaf buffer of its own on the root net of the clock gates' tree, so that it is
-  # clocked two buffers after the port and ahead of the registers that launch its write data. The
-  # buffer stands midway between the pin and the nearest load of that net, which splits the long wire
-  # between the root net and the buffer's own net.
+  # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the clock gates' tree near the
+  # port: the root net or one of the nets that it drives, whichever has a load nearest the pin. The SRAM
+  # is then clocked two or three buffers after the port, ahead of the registers that launch its write
+  # data. A feed from the nearest load keeps the new wire on the pin's side of the macro columns, which
+  # the placement estimate cannot see around.
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set root [ct_gate_root_net]
@@ -118,8 +119,15 @@ proc ct_attach_macro_clocks { buffer_master } {
   }
   set loads {}
   foreach iterm [$root getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lappend loads $iterm
+    set branch [[[$iterm getInst] findITerm Y] getNet]
+    foreach load [$branch getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+      }
     }
   }
   set dbu [$block getDbUnitsPerMicron]
@@ -140,7 +148,7 @@ proc ct_attach_macro_clocks { buffer_master } {
       }
     }
 
-    # Outside the macro on the side that the pin faces, then halfway to the nearest load
+    # Beside the pin, outside the macro, on the side that the pin faces
     set box [$macro getBBox]
     set gap [expr { round(0.5 * $dbu) }]
     if { $pin_x > ([$box xMin] + [$box xMax]) / 2 } {
@@ -148,20 +156,16 @@ proc ct_attach_macro_clocks { buffer_master } {
     } else {
       set x [expr { [$box xMin] - $gap - [$master getWidth] }]
     }
-    lassign [[$best getInst] getLocation] load_x load_y
-    set x [expr { ($x + $load_x) / 2 }]
-    set y [expr { ($pin_y + $load_y) / 2 }]
-
     set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
+    [$buffer findITerm A] connect [$best getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation $x $y
+    $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 82 [format "%s/%s on %s from %s, %.1f um from its nearest load" $inst_name $pin_name \
-      [$buffer getName] [$root getName] [expr { double($best_distance) / $dbu }]]
+    utl::info FLW 82 [format "%s/%s on %s from %s, %.1f um from %s" $inst_name $pin_name [$buffer getName] \
+      [[$best getNet] getName] [expr { double($best_distance) / $dbu }] [[$best getInst] getName]]
     incr index
   }
 }
