@@ -105,31 +105,95 @@ proc ct_gate_root_net { } {
   return "NULL"
 }
 
+proc ct_across_macro { y x1 x2 boxes } {
+  # True when a horizontal wire at y from x1 to x2 runs over a macro, which blocks the horizontal layers
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if { $y >= $bottom && $y <= $top && max($x1, $x2) >= $left && min($x1, $x2) <= $right } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ct_clear_path { from to boxes } {
+  # True when one of the two L-shaped paths between the points keeps its horizontal leg off the macros
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr { ![ct_across_macro $y1 $x1 $x2 $boxes] || ![ct_across_macro $y2 $x1 $x2 $boxes] }]
+}
+
+proc ct_inside_macro { x y boxes } {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if { $x >= $left && $x <= $right && $y >= $bottom && $y <= $top } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ct_path_point { from to boxes } {
+  # The middle of an L-shaped path from one point to the other whose horizontal leg runs clear of the
+  # macros, moved on towards the end while it lies over a macro
+  lassign $from x1 y1
+  lassign $to x2 y2
+  if { ![ct_across_macro $y1 $x1 $x2 $boxes] } {
+    set corner [list $x2 $y1]
+  } else {
+    set corner [list $x1 $y2]
+  }
+  set legs [list $from $corner $to]
+  set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+  set step [expr { max(1, $length / 200) }]
+  for { set along [expr { $length / 2 }] } { $along <= $length } { incr along $step } {
+    set left $along
+    foreach start [lrange $legs 0 1] end [lrange $legs 1 2] {
+      lassign $start sx sy
+      lassign $end ex ey
+      set leg [expr { abs($ex - $sx) + abs($ey - $sy) }]
+      if { $left <= $leg } {
+        set fraction [expr { $leg ? double($left) / $leg : 0.0 }]
+        set x [expr { round($sx + ($ex - $sx) * $fraction) }]
+        set y [expr { round($sy + ($ey - $sy) * $fraction) }]
+        break
+      }
+      set left [expr { $left - $leg }]
+    }
+    if { ![ct_inside_macro $x $y $boxes] } {
+      return [list $x $y]
+    }
+  }
+  return $to
+}
+
 proc ct_attach_macro_clocks { buffer_master } {
-  # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the clock gates' tree near the
-  # port: the root net or one of the nets that it drives, whichever has a load nearest the pin. The SRAM
-  # is then clocked two or three buffers after the port, ahead of the registers that launch its write
-  # data. A feed from the nearest load keeps the new wire on the pin's side of the macro columns, which
-  # the placement estimate cannot see around.
+  # Each SRAM gets a buffer of its own on the root net of the clock gates' tree, one buffer below the
+  # port, so that it is clocked two buffers after the port and ahead of the registers that launch its
+  # write data. The buffer stands half way along the path from the root net's load nearest the pin,
+  # which splits the long wire between the root net and the buffer's own net. Only a path whose
+  # horizontal leg runs clear of the macros is taken: global routing would take the wire round a macro
+  # column, which the placement estimate cannot see, and the SRAM would be clocked late.
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set root [ct_gate_root_net]
   if { $root == "NULL" } {
     utl::error FLW 81 "no clock gate tree root found for the macro clock pins"
   }
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    lappend loads $iterm
-    set branch [[[$iterm getInst] findITerm Y] getNet]
-    foreach load [$branch getITerms] {
-      if { [$load isInputSignal] } {
-        lappend loads $load
-      }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+
   set dbu [$block getDbUnitsPerMicron]
   set index 0
   foreach entry $::ct_detached {
@@ -137,35 +201,42 @@ proc ct_attach_macro_clocks { buffer_master } {
     set macro [$block findInst $inst_name]
     set iterm [$macro findITerm $pin_name]
     lassign [ct_center [$iterm getBBox]] pin_x pin_y
+
+    # The path ends outside the macro, on the side that the pin faces
+    set box [$macro getBBox]
+    set gap [expr { round(0.5 * $dbu) }]
+    if { $pin_x > ([$box xMin] + [$box xMax]) / 2 } {
+      set end [list [expr { [$box xMax] + $gap }] $pin_y]
+    } else {
+      set end [list [expr { [$box xMin] - $gap - [$master getWidth] }] $pin_y]
+    }
+
     set best "NULL"
     set best_distance 0
     foreach load $loads {
-      lassign [ct_center [[$load getInst] getBBox]] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $best == "NULL" || $distance < $best_distance } {
+      set spot [ct_center [[$load getInst] getBBox]]
+      set distance [expr { abs([lindex $spot 0] - [lindex $end 0]) + abs([lindex $spot 1] - [lindex $end 1]) }]
+      if { ($best == "NULL" || $distance < $best_distance) && [ct_clear_path $spot $end $boxes] } {
         set best $load
         set best_distance $distance
       }
     }
-
-    # Beside the pin, outside the macro, on the side that the pin faces
-    set box [$macro getBBox]
-    set gap [expr { round(0.5 * $dbu) }]
-    if { $pin_x > ([$box xMin] + [$box xMax]) / 2 } {
-      set x [expr { [$box xMax] + $gap }]
-    } else {
-      set x [expr { [$box xMin] - $gap - [$master getWidth] }]
+    if { $best == "NULL" } {
+      utl::error FLW 84 "no load of [$root getName] reaches $inst_name/$pin_name clear of the macros"
     }
+    lassign [ct_path_point [ct_center [[$best getInst] getBBox]] $end $boxes] x y
+
     set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation $x $pin_y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 82 [format "%s/%s on %s from %s, %.1f um from %s" $inst_name $pin_name [$buffer getName] \
-      [[$best getNet] getName] [expr { double($best_distance) / $dbu }] [[$best getInst] getName]]
+    utl::info FLW 82 [format "%s/%s on %s from %s at (%.1f, %.1f), %.1f um from %s" $inst_name $pin_name \
+      [$buffer getName] [$root getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
+      [expr { double($best_distance) / $dbu }] [[$best getInst] getName]]
     incr index
   }
 }

@@ -1,5 +1,5 @@
 # MACRO CLOCK PINS
-ct_attach_macro_clocks BUFx12f_ASAP7_75t_L
+ct_attach_macro_clocks BUFx24_ASAP7_75t_L
 
 # SCAN OUTPUT BUFFERS
 stage_buffer_outputs scan_out* BUFx4_ASAP7_75t_L
