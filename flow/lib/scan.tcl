@@ -241,6 +241,8 @@ proc scan_stitch { in_bus out_bus chains report } {
   set row_height [expr { 4 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
   set order [scan_branch_chains $flops $chains $row_height]
   set dbu [$block getDbUnitsPerMicron]
+  set long_hop [expr { 25 * $dbu }]
+  set hop_buffers 0
   set out [open $report w]
   puts $out "chain length first last wire_um tree_crossings"
   for { set chain 0 } { $chain < $chains } { incr chain } {
@@ -258,6 +260,12 @@ proc scan_stitch { in_bus out_bus chains report } {
       if { [$si getNet] != "NULL" } {
         $si disconnect
       }
+      lassign [$flop getLocation] x y
+      set hop [expr { abs($x - $px) + abs($y - $py) }]
+      if { $hop > $long_hop && [$in_bterm getNet] != $previous } {
+        set previous [scan_hop_buffer $previous $px $py]
+        incr hop_buffers
+      }
       $si connect $previous
       set qn [$flop findITerm QN]
       set previous [$qn getNet]
@@ -270,8 +278,7 @@ proc scan_stitch { in_bus out_bus chains report } {
         incr crossings
       }
       set previous_free $free
-      lassign [$flop getLocation] x y
-      set wire [expr { $wire + abs($x - $px) + abs($y - $py) }]
+      set wire [expr { $wire + $hop }]
       set px $x
       set py $y
     }
@@ -282,7 +289,23 @@ proc scan_stitch { in_bus out_bus chains report } {
       [[lindex $ordered end] getName] [expr { double($wire) / $dbu }] $crossings]
   }
   close $out
-  utl::info FLW 21 "scan stitch: [llength $flops] flops in $chains chains by clock branch, see $report"
+  utl::info FLW 21 "scan stitch: [llength $flops] flops in $chains chains by clock branch, $hop_buffers hops\
+    buffered, see $report"
+}
+
+proc scan_hop_buffer { net x y } {
+  # A hop over 25 um gets a buffer beside the flop that launches it, so that the long shift wire does not
+  # load the flop's functional output
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index [incr ::scan_hop_index]
+  set buffer [odb::dbInst_create $block $master "scan_hop_buffer_$index"]
+  set out [odb::dbNet_create $block "scan_hop_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out
 }
 
 proc scan_remove_dangling { net } {
