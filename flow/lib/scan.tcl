@@ -115,13 +115,16 @@ proc scan_cut { items parts } {
 }
 
 # SCAN CHAINS BY CLOCK BRANCH
-# The free-running flops and the gated flops get chains of their own, in proportion to their counts, so that
-# no chain steps between the two trees. The free-running flops are cut into bands by x, one for each of
-# their chains. The gated flops go gate by gate, with the gates in order of x, and are cut into equal
-# parts, so that at most the gate at a cut is split between two chains. A hop inside one branch shares
-# most of its clock path, so its hold check gets the common path credited back. Every chain runs north
-# and back south, so that it starts and ends near its scan ports on the south edge.
-proc scan_branch_chains { flops chains row_height } {
+# The free-running flops and the gated flops get chains of their own, in proportion to their counts. The
+# free-running flops are cut into bands by x, one for each of their chains. The gated flops go gate by
+# gate, with the gates in order of x, and are cut into equal parts, so that at most the gate at a cut is
+# split between two chains. A hop inside one branch shares most of its clock path, so its hold check gets
+# the common path credited back. Every chain runs north and back south, so that it ends near its scan
+# ports on the south edge. A gated chain starts on the free-running flop nearest its scan input, since
+# the flop at a port is timed against the port budget and held to the port skew, which the gated flops'
+# later clock and the long wire to them would miss. That is the one step between the trees in such a
+# chain.
+proc scan_branch_chains { flops chains row_height starts } {
   set free {}
   set gates {}
   foreach flop $flops {
@@ -138,6 +141,23 @@ proc scan_branch_chains { flops chains row_height } {
     set free_chains 0
   } else {
     set free_chains [expr { min($chains - 1, max(1, round(double($chains) * [llength $free] / [llength $flops]))) }]
+  }
+
+  set heads {}
+  for { set chain $free_chains } { $chain < $chains && [llength $free] > $free_chains } { incr chain } {
+    lassign [lindex $starts $chain] start_x start_y
+    set best -1
+    set best_distance 0
+    for { set index 0 } { $index < [llength $free] } { incr index } {
+      lassign [[lindex $free $index] getLocation] x y
+      set distance [expr { abs($x - $start_x) + abs($y - $start_y) }]
+      if { $best < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    dict set heads $chain [lindex $free $best]
+    set free [lreplace $free $best $best]
   }
 
   set result {}
@@ -175,6 +195,9 @@ proc scan_branch_chains { flops chains row_height } {
         lappend items [concat [scan_centre $members] [list $members]]
       }
       set ordered {}
+      if { [dict exists $heads [llength $result]] } {
+        set ordered [list [dict get $heads [llength $result]]]
+      }
       foreach members [scan_loop $items [scan_pitch $items]] {
         set ordered [concat $ordered $members]
       }
@@ -182,48 +205,6 @@ proc scan_branch_chains { flops chains row_height } {
     }
   }
   return $result
-}
-
-# SCAN ORDER OF A TOP
-# Flops by clock branch in one sequence: the free-running flops first, in one branch for each region that
-# the command names, then the flops of each clock gate in one run
-proc scan_branch_order { flops { region_command "" } } {
-  set groups {}
-  foreach flop $flops {
-    set net [[$flop findITerm CLK] getNet]
-    if { ![llength [$net getBTerms]] } {
-      dict lappend groups [list gated [$net getName]] $flop
-    } elseif { $region_command ne "" } {
-      dict lappend groups [list free [{*}$region_command $flop]] $flop
-    } else {
-      dict lappend groups [list free ""] $flop
-    }
-  }
-
-  # Each branch in rows about as far apart as its flops, then the branches by their centres
-  set branches { free {} gated {} }
-  dict for { key members } $groups {
-    set items [lmap flop $members { concat [$flop getLocation] $flop }]
-    set sum_x 0
-    set sum_y 0
-    foreach item $items {
-      incr sum_x [lindex $item 0]
-      incr sum_y [lindex $item 1]
-    }
-    set count [llength $items]
-    dict lappend branches [lindex $key 0] [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] \
-      [scan_serpentine $items [scan_pitch $items]]]
-  }
-  set ordered {}
-  foreach kind { free gated } {
-    set kind_branches [dict get $branches $kind]
-    if { [llength $kind_branches] } {
-      foreach members [scan_serpentine $kind_branches [scan_pitch $kind_branches]] {
-        set ordered [concat $ordered $members]
-      }
-    }
-  }
-  return $ordered
 }
 
 # SCAN STITCH
@@ -239,7 +220,12 @@ proc scan_stitch { in_bus out_bus chains report } {
     utl::error FLW 20 "only [llength $flops] scan flops for $chains chains"
   }
   set row_height [expr { 4 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
-  set order [scan_branch_chains $flops $chains $row_height]
+  set starts {}
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set box [[$block findBTerm "${in_bus}\[$chain\]"] getBBox]
+    lappend starts [list [$box xCenter] [$box yCenter]]
+  }
+  set order [scan_branch_chains $flops $chains $row_height $starts]
   set dbu [$block getDbUnitsPerMicron]
   set long_hop [expr { 25 * $dbu }]
   set hop_buffers 0

@@ -36,15 +36,26 @@ proc top_net_clock_port { net } {
 }
 
 # TOP SCAN ORDER
-# By clock branch as in the partition, with the free-running flops in one branch for each tap region.
+# The chain's flops are split at their median height: the chain runs east through the lower half and
+# back west through the upper half, so that it starts and ends near the scan pins on the west edge.
 # A synchronizer's first stage never ends a chain.
-proc top_scan_region { geometry flop } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [ct_center [$flop getBBox]] x y
-  return [top_trunk_region $geometry [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-}
-
-proc top_scan_chain_end { ordered } {
+proc top_scan_order { flops } {
+  set ys [lsort -integer [lmap flop $flops { lindex [$flop getLocation] 1 }]]
+  set middle [lindex $ys [expr { [llength $ys] / 2 }]]
+  set lower {}
+  set upper {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    if { $y < $middle } {
+      lappend lower [list $x $flop]
+    } else {
+      lappend upper [list $x $flop]
+    }
+  }
+  set ordered [lmap item [lsort -integer -index 0 $lower] { lindex $item 1 }]
+  foreach item [lsort -integer -decreasing -index 0 $upper] {
+    lappend ordered [lindex $item 1]
+  }
   if { [llength $ordered] > 1 && [string match *sync_stage1* [[lindex $ordered end] getName]] } {
     set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
   }
@@ -52,7 +63,7 @@ proc top_scan_chain_end { ordered } {
 }
 
 # TOP SCAN STITCH
-# Chains of one clock, from scan_in[first] on, each of equal count
+# Chains of one clock, from scan_in[first] on, each a band of equal count by height
 proc top_scan_stitch { clock_port first chains report } {
   set block [ord::get_db_block]
   set flops {}
@@ -64,13 +75,15 @@ proc top_scan_stitch { clock_port first chains report } {
   if { [llength $flops] < $chains } {
     utl::error FLW 70 "only [llength $flops] scan flops on $clock_port for $chains chains"
   }
-  set order [scan_branch_order $flops [list top_scan_region [top_geometry]]]
-  set total [llength $order]
+  set by_y [lsort -command { apply { { a b } {
+    expr { [lindex [$a getLocation] 1] - [lindex [$b getLocation] 1] }
+  } } } $flops]
+  set total [llength $by_y]
   set dbu [$block getDbUnitsPerMicron]
   set out [open $report a]
   for { set index 0 } { $index < $chains } { incr index } {
     set chain [expr { $first + $index }]
-    set ordered [top_scan_chain_end [lrange $order [expr { $index * $total / $chains }] \
+    set ordered [top_scan_order [lrange $by_y [expr { $index * $total / $chains }] \
       [expr { ($index + 1) * $total / $chains - 1 }]]]
     set in_bterm [$block findBTerm "scan_in\[$chain\]"]
     set previous [$in_bterm getNet]

@@ -1,5 +1,5 @@
 # SCAN CHAINS
-# Seven chains on clk and one on ring_clk, stitched by clock branch on the legal placement. Chains 0 to 15
+# Seven chains on clk and one on ring_clk, stitched by location on the legal placement. Chains 0 to 15
 # are the partitions' own, with a top flop at each end next to the west pins.
 set chain_report $::env(REPORTS_DIR)/scan_chains.txt
 set out [open $chain_report w]
