@@ -125,14 +125,27 @@ for { set k 0 } { $k < 64 } { incr k } {
   set end ""
   set seen [dict create]
   while { 1 } {
+    # The next flop or port, through any buffers and inverters on the chain net
     set next ""
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
-        set next [$iterm getInst]
+    set pending [list $net]
+    set visited [dict create]
+    while { [llength $pending] } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if { $net == "NULL" || [dict exists $visited $net] } continue
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if { $pin eq "SI" && [string match SDFH* [$master getName]] } {
+          set next [$iterm getInst]
+        } elseif { $pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [$master getName]] } {
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
-    }
-    foreach bterm [$net getBTerms] {
-      if { [string match scan_out* [$bterm getName]] } { set end [$bterm getName] }
+      foreach bterm [$net getBTerms] {
+        if { [string match scan_out* [$bterm getName]] } { set end [$bterm getName] }
+      }
     }
     if { $next eq "" || [dict exists $seen $next] } break
     dict set seen $next 1
