@@ -264,33 +264,5 @@ eco_extract 5_eco_after
 stage_report_timing 5_eco_after
 eco_elapsed "extraction and report after"
 
-# THRESHOLD SWAPS
-# Routing every wire again moves setup slack by several ps. The last misses are closed by threshold swaps
-# alone, which keep each cell's layout, so no wire changes. They are chosen here on the extracted routes
-# and applied by eco_apply.tcl to the written database. The incremental router is started only because
-# the resizer's cell swaps reach it, which crashed without it.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_last_gasp -verbose
-set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set old [dict get $masters [$inst getName]]
-  if { $master eq $old } {
-    continue
-  }
-  if { [regsub {_ASAP7_75t_(L|R|SL)$} $old ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master ""] } {
-    utl::error FLW 118 "ECO: [$inst getName] changed from $old to $master, not a threshold swap"
-  }
-  puts $swaps [list [$inst getName] $master]
-}
-close $swaps
-eco_read_spef $::env(RESULTS_DIR)/5_eco_after.spef
-stage_report_timing 5_eco_swapped
-eco_elapsed "threshold swaps"
-
 # The make stage checks for this file, since the flow pipes the session through tee
 close [open $::env(RESULTS_DIR)/5_4_eco.done w]
