@@ -22,3 +22,7 @@ top-route-4,2026-12-24,0674f0a,urpf_top,final (signoff),7.0,0,13.0,0,0,4068
 lookup-hold-study-1,2026-12-24,study on a229a66,urpf_lookup,cts (study),46.9,0,20.0,,,1765
 signoff-1,2026-12-24,a229a66,urpf_lookup,final (make signoff),36.4,0,11.1,0,0,1784
 signoff-1,2026-12-24,a229a66,urpf_top,final (make signoff),7.0,0,13.0,0,0,4068
+hold-variants-1,2026-12-25,scratch variant v9 of e126526,urpf_lookup,cts (variant),55.6,0,-6.0,,,1492
+hold-variants-1,2026-12-25,scratch variant t1 of e37a240,urpf_top,cts (variant),4.5,0,-11.3,,,3828
+release11-run-1,2026-12-25,c82653e,urpf_lookup,final (make signoff),41.3,0,0.2,0,0,1488
+release11-run-1,2026-12-25,c82653e (ECO swaps by hand),urpf_top,final (signoff FAIL),16.3,0,-0.6,0,,3898

@@ -8,7 +8,7 @@ The routed top of run `signoff-1`, drawn by `make picture-top` without the suppl
 
 ## Status
 
-**Release 1.0, at commit `a229a66`: both levels are signed off.** One `make signoff` on a clean checkout of `a229a66` (run `signoff-1`, 2 h 32 min) built the partition and the top from RTL to GDS, the top's ECO stage included, and gave SIGNOFF PASS at `urpf_lookup` (29 checks) and at `urpf_top` (30 checks), with every own check passing. Every figure below comes from that run. The commits after `a229a66` change no input of any build stage (documents, run records, the hand-off and picture targets, the CI runner), and `make signoff` at the newest commit, in the same folder, ran no stage again.
+**Release 1.0, at commit `a229a66`, is the signed-off release: both levels pass.** One `make signoff` on a clean checkout of `a229a66` (run `signoff-1`, 2 h 32 min) built the partition and the top from RTL to GDS, the top's ECO stage included, and gave SIGNOFF PASS at `urpf_lookup` (29 checks) and at `urpf_top` (30 checks), with every own check passing. Every figure in the next table comes from that run. The flow on `main` has moved on to release 1.1 (below), which is not yet signed off, so release 1.0 is built from `a229a66`.
 
 The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and an SDC for each mode) are gathered by `make handoff` after `make signoff`. The integration notes list them with what each was built from and which step read it, together with the chip team's checklist and the known limits.
 
@@ -42,17 +42,47 @@ Timing, power and IR figures that rest on the fakeram views are estimates, becau
 
 ### Size
 
-The requirements estimated about 22,000 placed cells per partition and 12,000 at the top, about 100,000 for the block. The partition holds every function of the plan in 7,424 logic cells (12,407 placed, of which about 3,700 are hold buffers), and the top places 27,014, so we correct the planned size to about 8,000 logic cells per partition and 22,000 at the top rather than pad the design. The top is larger than estimated because the drop counters keep an 8-bit low count for each of the 256 interfaces and a quarter of its synthesized cells are buffers (plan, Size). The limits' `cells` setting is a ceiling on the synthesized cells, which both levels meet.
+The requirements estimated about 22,000 placed cells per partition and 12,000 at the top, about 100,000 for the block. The partition holds every function of the plan in 7,424 logic cells (12,407 placed in release 1.0, of which 3,930 are hold buffers, and 9,621 with 1,121 hold buffers in the release 1.1 run), and the top places 27,014, so we correct the planned size to about 8,000 logic cells per partition and 22,000 at the top rather than pad the design. The top is larger than estimated because the drop counters keep an 8-bit low count for each of the 256 interfaces and a quarter of its synthesized cells are buffers (plan, Size). The limits' `cells` setting is a ceiling on the synthesized cells, which both levels meet.
 
 ### Closed
 
 The specification, the protocol models, the RTL of both levels with its testbench and freeze (commit `266e2b0`), both levels through GDS with sign-off from one clean run, the hand-off views and integration notes, CI, and the project's own checks: scan shift through every chain, four-state reset, flat timing across the hierarchy, SLVT share, floorplan targets and the IR split. The top's clock tree is the project's own trunk with the tree builder below its taps (plan, Clock trees), and its last setup, hold and slew repairs are a scripted ECO stage on the routed database (`make eco-top`).
 
+### Release 1.1, not yet signed off
+
+Release 1.1 takes the hold buffers out at their cause, and its flow is on `main` from commit `c82653e` on. Changes since 1.0:
+
+- The partition's SRAM clocks hang on the root net of the clock gates' tree, one buffer below the port, through a buffer half way along a path clear of the macro columns, so that most SRAMs are clocked ahead of the registers that launch their write data.
+- Hold repair aims 10 ps above zero instead of 20 at both levels, with 15 ps more hold uncertainty on the memory clock pins in the flow's constraints, where sign-off reads less hold than the flow's estimate.
+- The partition's chains run by clock branch: two on the free-running tree and two on the gated tree, each of these starting on the free-running flop nearest its scan input. Scan hops over 25 um get a buffer, and the floorplan check follows chains through buffers.
+- The top repairs hold only once its clock tree is built, no longer on ideal clocks at placement. Its chains keep 1.0's order.
+- Slew after global route is repaired to 10% below the limit in the partition.
+- The release 1.1 targets are goals in both sign-off configurations, and the targets check counts hold buffers.
+- CI runs the function checks first and alone, on every core, so that a loaded machine cannot turn a mutant proof into a survivor.
+
+One `make signoff` on a clean checkout of `c82653e` (run record `release11-run-1`) gave SIGNOFF OPEN at `urpf_lookup`, with every check passed but the `placed_cells` goal and the `record` check, both listed in `signoff/pending`. The top then stopped in its ECO stage, after the ECO's route, when the threshold-swap repair ended with EST-0104 (inconsistent parasitics state), so the top, the own checks and the hand-off views of 1.1 are not built. Commit `0c8fd56` moves that repair into the ECO's apply step, a session of its own, where it ran on the stopped run's database. Finished by hand from there, which is not a release run, the top failed sign-off with 73 nets open at M1 pins after the swaps, hold -0.6 ps at FF on one scan hop and 22 `scan_en` pins over the slew limit, while its placed cells (25,370), cell area (3,898.2 um2) and setup (+16.3 ps) met their release 1.1 goals. The variants behind the changes are in run record `hold-variants-1`, and both runs in `release11-run-1`.
+
+| figure | target | 1.0 (`signoff-1`) | 1.1 (`release11-run-1`) |
+|---|---|---|---|
+| partition hold buffers | release 1.1: at most 800 | 3,930 | 1,121 (open) |
+| partition placed cells | release 1.1: at most 9,500 | 12,407 | 9,621 (open) |
+| partition cell area | release 1.1: at most 1,500 um2 | 1,783.6 um2 | 1,488.0 um2 |
+| partition power at TT | release 1.1: below 52.1 mW | 52.1 mW | 52.0 mW |
+| partition setup at SS | release 1.1: at least +30 ps | +36.4 ps | +41.3 ps |
+| partition hold at FF | at least 0 | +11.1 ps | +0.2 ps |
+| partition IR drop, port skew | 1.0%, 50 ps | 0.70%, 30.2 ps | 0.62%, 37.7 ps |
+| top hold buffers | fewer than 1.0 | 3,650 | 1,983 after the ECO's route |
+| top cells | release 1.1: at most 27,014 | 27,014 | 25,379 after the ECO's route (flow count) |
+| top setup at SS | release 1.1: at least +7.0 ps | +7.0 ps | -9.1 ps after the ECO's route, before threshold swaps; +16.3 ps at sign-off after swaps by hand |
+
+The 1.1 top figures are the flow's own, not sign-off's. The 1.0 top's stages hold 3,650 hold buffers (451 at placement, 2,996 at the tree stage, 203 after global route), counted by instance name: the resizer's own count starts again from zero whenever it undoes a buffer, and its logs add up to about 620.
+
 ### Open
 
+- Release 1.1: the top has no 1.1 sign-off. Its ECO stage stopped in its threshold-swap repair (EST-0104), which `0c8fd56` moves to a session of its own, not yet run through `make`. The by-hand completion leaves 73 open nets after the swaps, one hold miss of 0.6 ps and 22 slew misses on the `scan_en` tree, each with its cause not yet found. The partition misses two release 1.1 targets, at most 800 hold buffers (1,121) and at most 9,500 placed cells (9,621): most of the remaining hold buffers serve the inputs of the east-column and feasible-mask SRAMs, whose clock paths from the gated tree's root are 78 to 146 um long (`hold-variants-1`). Its hold slack at FF is +0.2 ps, on the wide `table_data` fan-out into the feasible-mask staging registers, whose gated branch net is routed round the mask column.
 - The forced commit that a flood from one /8 at line rate can still cause (design review, S1). Setting `WAIT` to 0 avoids it at the cost of a stalled update stream for as long as the flood lasts (integration notes, Known limits).
-- The top's setup slack at SS is +7.0 ps. The ECO stage routes every wire again, which moves setup by about 18 ps, and threshold swaps close the rest, so a later change to the top may need more than one ECO round.
-- The partition's tree stage adds about 3,700 hold buffers, about 30% of its placed cells, mostly on SRAM inputs and scan hops. Run `lookup-hold-study-1` finds the cause (the fakeram's flat 55 ps hold with a late SRAM clock, and a 20 ps repair margin on every scan hop) and proposes a fix that is not yet made.
+- Release 1.0's top setup slack at SS is +7.0 ps. The ECO stage routes every wire again, which moves setup by about 18 ps, and threshold swaps close the rest, so a later change to the top may need more than one ECO round.
+- `signoff/pending` lists the `record` check of both levels as open: release 1.1 moves the recorded figures by design, and `runs/signoff.csv` still holds release 1.0's.
 
 ## Layout of the repository
 
