@@ -84,7 +84,9 @@ estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 
 # Every wire is routed again after the edits, so setup is repaired with a margin. The repair is bounded
-# by its share of the failing endpoints.
+# by its share of the failing endpoints. Slew repair keeps the fanout limit of the stages after global
+# routing (route.tcl): at 100 loads its placement estimate read 155 ps where the routed net read 339.
+set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 repair_design
 eco_elapsed "repair_design"
 repair_timing -setup -setup_margin 8 -repair_tns 20 -max_iterations 150 -verbose
@@ -262,6 +264,8 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 eco_extract 5_eco_after
 stage_report_timing 5_eco_after
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_eco_after_electrical.rpt
+utl::info FLW 126 "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations on the extracted routes"
 eco_elapsed "extraction and report after"
 
 # The make stage checks for this file, since the flow pipes the session through tee
