@@ -67,11 +67,11 @@ export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_top/clock.tcl
 # Repair aims 10 ps above zero, and the memory inputs get more in the flow's constraints
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-# Fanout limit of the repairs after global routing and in the ECO (route.tcl)
-export TOP_MAX_FANOUT = 32
 
 # ROUTING
 # Clock nets go on M5 to M7, where setup.tcl estimates them
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(URPF_ROOT)/flow/urpf_top/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(URPF_ROOT)/flow/urpf_top/route_repair.tcl
+# Fanout limit of the repairs after global routing and in the ECO (route.tcl)
+export TOP_MAX_FANOUT = 32
