@@ -249,3 +249,33 @@ proc ct_report_macro_clock_slew { } {
     }
   }
 }
+
+# REGISTER LATENCY BESIDE THE VIEWS
+# A timing view's min_clock_tree_path and max_clock_tree_path are the earliest and the latest clock pin
+# inside it, the SRAMs' included, and their midpoint need not be where the registers lie. Once the SRAM
+# clocks hung on the gated tree's root, the midpoint (212.1 ps at SS) stood 70.2 ps before the registers'
+# mean (282.3 ps, release11-run-1), and the top, balanced on the midpoint, clocked the partitions 22 to
+# 39 ps after its own registers. So the registers' mean clock latency, in ps at this session's corner and
+# derates, with the clock source latency at zero, is written beside the views, and a parent balances on it.
+proc ct_write_register_latency { path } {
+  set values {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    lappend values [expr { [get_property $pin arrival_max_rise] }]
+  }
+  if { ![llength $values] } {
+    utl::error FLW 127 "no register clock pin found for the latency beside the views"
+  }
+  set values [lsort -real $values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  set stream [open $path w]
+  puts $stream "# Mean late clock arrival of the registers from the clock port, in ps, written with the views"
+  puts $stream [format "registers %d mean %.1f earliest %.1f latest %.1f" [llength $values] $mean \
+    [lindex $values 0] [lindex $values end]]
+  close $stream
+  utl::info FLW 128 [format "register clock latency %.1f ps (%.1f to %.1f ps, %d registers) in %s" $mean \
+    [lindex $values 0] [lindex $values end] [llength $values] [file tail $path]]
+}

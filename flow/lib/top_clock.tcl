@@ -73,20 +73,17 @@ proc top_attach_memory_clocks { buffer_master } {
 }
 
 # PARTITION CLOCK BALANCE
-# Mean of the min and max clock tree path of the partition view's clock pin, in ps
-proc top_partition_latency { library_file } {
-  set stream [open $library_file]
+# The partition's registers' mean clock latency at the slow corner, in ps, from the file that is written
+# beside its views (ct_write_register_latency). The midpoint of the view's min_clock_tree_path and
+# max_clock_tree_path, which served before, lies far from it once the SRAM clocks come early.
+proc top_partition_latency { latency_file } {
+  set stream [open $latency_file]
   set text [read $stream]
   close $stream
-  set values {}
-  foreach kind { min max } {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 103 "no ${kind}_clock_tree_path on the clock pin in $library_file"
-    }
-    lappend values $value
+  if { ![regexp -line {^registers [0-9]+ mean ([0-9.]+) } $text -> value] } {
+    utl::error FLW 103 "no register latency in $latency_file"
   }
-  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+  return $value
 }
 
 # Mean clock arrival of the top's clk registers, in ps, at the slow corner, their count, and the earliest
@@ -117,10 +114,10 @@ proc top_register_arrival { } {
 # the latency of its view, in REPORTS_DIR/NAME.txt
 proc top_clock_balance { name } {
   lassign [top_register_arrival] mean count earliest latest
-  set latency [top_partition_latency $::env(TOP_PARTITION_LIB_SLOW)]
+  set latency [top_partition_latency $::env(TOP_PARTITION_LATENCY)]
   set report $::env(REPORTS_DIR)/$name.txt
   set out [open $report w]
-  puts $out [format "top clk registers %d, mean arrival %.1f ps (%.1f to %.1f ps); partition view latency %.1f ps" \
+  puts $out [format "top clk registers %d, mean arrival %.1f ps (%.1f to %.1f ps); partition register latency %.1f ps" \
     $count $mean $earliest $latest $latency]
   foreach inst [top_partitions] {
     set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
@@ -442,7 +439,7 @@ proc top_balance_groups { groups tolerance rounds } {
 proc top_trunk_partitions { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set latency [top_partition_latency $::env(TOP_PARTITION_LIB_SLOW)]
+  set latency [top_partition_latency $::env(TOP_PARTITION_LATENCY)]
   set groups {}
   foreach entry $::top_detached {
     lassign $entry inst_name pin_name port

@@ -38,13 +38,19 @@ rename view_set_driving_cell set_driving_cell
 read_spef $spef
 set_propagated_clock [all_clocks]
 
+# write_timing_model includes the source latency in the model
+set_clock_latency -source 0 [all_clocks]
+
+# The registers' mean clock latency at SS with the derates, on which the top balances its tree
+if { $corner eq "SS" } {
+  source $::env(URPF_ROOT)/flow/lib/clock_tree.tcl
+  ct_write_register_latency $views/${design}_latency.txt
+}
+
 # The top applies its own 5% on every cell, this partition's view too, so the view leaves out the global
 # derate. The extra 10% on the typical-only SRAMs inside stays.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-
-# write_timing_model includes the source latency in the model
-set_clock_latency -source 0 [all_clocks]
 
 # TIMING VIEW
 report_worst_slack -max -digits 1

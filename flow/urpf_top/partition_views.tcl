@@ -45,6 +45,13 @@ if { $stage >= 4 } {
 set_clock_latency -source 0 [all_clocks]
 utl::info FLW 60 "partition view at $corner from [file tail $database]"
 
+# The registers' mean clock latency, on which the top balances its tree, as the routed partition's views
+# give it: at SS with the partition's derates
+if { $corner == "slow" } {
+  source $::env(URPF_ROOT)/flow/lib/clock_tree.tcl
+  ct_write_register_latency $::env(TOP_VIEWS)/urpf_lookup_latency.txt
+}
+
 write_timing_model -library_name urpf_lookup_$corner_tag $::env(TOP_VIEWS)/urpf_lookup_$corner_tag.lib
 
 # ABSTRACT
