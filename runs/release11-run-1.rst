@@ -115,8 +115,18 @@ To see the rest of the top, the threshold swaps were then chosen in a session of
 
 Other figures of that top: power 254.6 mW at TT, IR drop 1.86%, port register skew 36.1 ps, clock skew 62.6 ps. The own checks did not run, since ``make signoff`` stops at a failing level.
 
+Causes found afterwards
+-----------------------
+
+Each was read on this run's databases, and each has a commit of its own.
+
+- The opens: all 73 open nets had their wires in ``5_4_eco.odb`` and none in the apply step's ``5_route.odb``, and every one of them is on one of the 27 swapped cells (all six nets of ``_25918_``, for example). The resizer's swaps under the incremental router remove the wires of the swapped cells' nets. The same 27 swaps, made by plain master swaps on a fresh copy of ``5_4_eco.odb``, kept all 25,991 wires. Commit ``4b525c9`` makes the apply step so, with a check that each swap keeps the pins' shapes and that no net loses its wire.
+- The hold miss: ``counter_row[2]`` was one of the two registers swapped to SLVT, and its ``QN`` drives the ``SI`` pin of ``low_count[338]`` with no cell between (24.1 ps clock-to-output at FF). The apply step now leaves registers out of the swaps (``4b525c9``).
+- The slew misses: the 22 pins hang on ``net8327``, which ``wire8328`` drives, a BUFx24 that the ECO's slew repair inserted with 100 loads inside 11 x 16 um. Its placement estimate at the worst ``SE`` pin was 155.5 ps, and the routed net reads 339.6 ps. Before the ECO, the route stage's repair after global routing had made ``wire8043``, a BUFx24 with 103 loads, which read 448.1 ps routed (72 pins over). Repairs from global routing on now split every net at 32 loads (``4b525c9``, ``7799536``). A trial with that limit in the ECO alone, on this run's routed top, inserted 246 buffers in 151 nets and left 2,417 setup ends failing (-319 ps) before its setup repair, which ended at -17.7 ps; it was stopped in its route.
+- Flat timing (own check ``flat_timing``, run on this top and partition): hold at FF -1.0 ps on ``vrd1_data[17]``, and the partitions' mean clock arrival +22.4, +39.4, +28.4 and +25.1 ps from the top's own at SS, against a limit of 30 ps. The top balanced each partition on the midpoint of its view's ``min_clock_tree_path`` and ``max_clock_tree_path`` (104.1 and 320.0 ps, so 212.1 ps), while the partition's registers lie at 261.6 ps on average at SS with the derates and no driver on the clock port. The SRAM clocks, now the earliest pins, pull the midpoint down. The partition now writes its registers' mean latency beside its views, and the top balances on it (``3e24589``). The hold miss is on a port whose budget counts from the register at the mean arrival of all registers, the partitions' included, so it moved with them.
+
 Not checked
 -----------
 
-- The top's sign-off, the own checks (scan shift, four-state reset, flat timing, targets) and the hand-off views of this release. The partition's hold slack of +0.2 ps leaves no room for flat timing at the top, which in signoff-1 read hold inside the partition 1.2 ps better than the partition alone; that was not measured for this release.
-- The cause of EST-0104, and the cause of the opens after the swaps made by hand.
+- The top's sign-off, the own checks (scan shift, four-state reset, targets) and the hand-off views of this release. Flat timing was run afterwards on the top finished by hand (above); its five worst hold paths at FF in the ``clk`` group (-1.0 to +0.4 ps) are all at the top, none inside a partition.
+- The cause of EST-0104.
