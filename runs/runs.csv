@@ -26,3 +26,5 @@ hold-variants-1,2026-12-25,scratch variant v9 of e126526,urpf_lookup,cts (varian
 hold-variants-1,2026-12-25,scratch variant t1 of e37a240,urpf_top,cts (variant),4.5,0,-11.3,,,3828
 release11-run-1,2026-12-25,c82653e,urpf_lookup,final (make signoff),41.3,0,0.2,0,0,1488
 release11-run-1,2026-12-25,c82653e (ECO swaps by hand),urpf_top,final (signoff FAIL),16.3,0,-0.6,0,,3898
+signoff-2,2026-12-25,6fa534a,urpf_lookup,final (make signoff),41.3,0,0.2,0,0,1488
+signoff-2,2026-12-25,6fa534a,urpf_top,final (make signoff),10.2,0,4.7,0,0,3903

@@ -4,33 +4,33 @@ urpf_lookup,bench_lookups_per_cycle,4
 urpf_lookup,bench_max_latency_cycles,15
 urpf_lookup,bench_workload_end_ns,7252
 urpf_lookup,bench_workload_start_ns,2891
-urpf_lookup,cell_area_um2,1783.56
+urpf_lookup,cell_area_um2,1487.96
 urpf_lookup,core_area_um2,19491.9
 urpf_lookup,die_area_um2,20148
 urpf_lookup,excepted_endpoints,0
 urpf_lookup,exceptions,2
-urpf_lookup,hold_slack_ns,0.011146
+urpf_lookup,hold_slack_ns,0.000184
 urpf_lookup,period_ns,1
-urpf_lookup,power_mw,52.132
-urpf_lookup,setup_slack_ns,0.036397
+urpf_lookup,power_mw,51.9938
+urpf_lookup,setup_slack_ns,0.04133
 urpf_lookup,synth_cells,7773
 urpf_lookup,timed_endpoints,10808
-urpf_lookup,wire_length_um,111696
+urpf_lookup,wire_length_um,109367
 urpf_top,bench_cycles,9291
 urpf_top,bench_lookups_per_cycle,4
 urpf_top,bench_max_latency_cycles,15
 urpf_top,bench_workload_end_ns,7252
 urpf_top,bench_workload_start_ns,2891
-urpf_top,cell_area_um2,4067.54
+urpf_top,cell_area_um2,3903.12
 urpf_top,core_area_um2,104928
 urpf_top,die_area_um2,106552
 urpf_top,excepted_endpoints,672
 urpf_top,exceptions,10
-urpf_top,hold_slack_ns,0.012975
+urpf_top,hold_slack_ns,0.004686
 urpf_top,max_delays_ns,1
 urpf_top,period_ns,1
-urpf_top,power_mw,255.241
-urpf_top,setup_slack_ns,0.006982
+urpf_top,power_mw,254.541
+urpf_top,setup_slack_ns,0.010175
 urpf_top,synth_cells,22042
 urpf_top,timed_endpoints,19332
-urpf_top,wire_length_um,285956
+urpf_top,wire_length_um,285521
