@@ -3,7 +3,7 @@ Integration notes
 
 ``urpf_top`` is the IPv4 reverse-path forwarding block of the line card: four hardened ``urpf_lookup`` partitions, one for each port parser, under a top that holds the update engine and queue, the drop counters, the register ring slave and the port retiming. These notes are for the chip team that places it beside the four port parsers, the control-plane DMA and the register ring. The behaviour at the ports is in the interface specification, and the reasons behind the numbers below are in the plan.
 
-Release 1.0 is built by one ``make signoff`` from a clean checkout at commit ``a229a66`` (run ``signoff-1``). Every figure in these notes that can change with a build comes from that run.
+Release 1.1 is built by one ``make signoff`` from a clean checkout at commit ``6fa534a`` (run ``signoff-2``). Every figure in these notes that can change with a build comes from that run. Release 1.0 (commit ``a229a66``, run ``signoff-1``) has the same ports, pins, outline and behaviour, and fewer hold buffers separate the two.
 
 Instantiation
 -------------
@@ -23,35 +23,35 @@ Release figures
      - ``urpf_lookup``
      - ``urpf_top``
    * - sign-off verdict
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF OPEN, 27 checks passed; open: the ``placed_cells`` goal of release 1.1 and the ``record`` check (README, Open)
+     - SIGNOFF OPEN, 28 checks passed; open: ``levels`` (the partition's verdict) and ``record``
    * - worst setup slack at SS, func and shift
-     - +36.4 ps func, +3,636 ps shift
-     - +7.0 ps func, +172.6 ps shift
+     - +41.3 ps func, +3,641 ps shift
+     - +10.2 ps func, +77.8 ps shift
    * - worst hold slack at FF, func and shift
-     - +11.1 ps in both
-     - +13.0 ps in both
+     - +0.2 ps in both
+     - +4.7 ps in both
    * - flat timing across both levels
      - --
-     - +1.6 ps setup at SS, +12.3 ps hold at FF
+     - +10.2 ps setup at SS, +0.1 ps hold at FF
    * - port register skew at SS (limit 50 ps)
-     - --
-     - 27.0 ps
+     - 37.7 ps
+     - 31.3 ps
    * - mean ``clk`` insertion delay, SS and FF
-     - 265.3 ps, 168.8 ps
-     - 421.3 ps, 276.6 ps
+     - 274.1 ps, 175.7 ps
+     - 444.1 ps, 292.3 ps
    * - mean ``ring_clk`` insertion delay, SS and FF
      - --
-     - 125.5 ps, 77.6 ps
+     - 130.8 ps, 82.3 ps
    * - static IR drop, worst rail
-     - 0.70% (4.9 mV, limit 1.0%)
+     - 0.62% (4.4 mV, limit 1.0%)
      - 1.86% (13.0 mV, limit 2.0%)
    * - power at TT, bench workload
-     - 52.1 mW, 46.9 mW of it in the SRAMs
-     - 255.2 mW for the block, 240.2 mW of it in the partitions and SRAMs
+     - 52.0 mW, 46.9 mW of it in the SRAMs
+     - 254.5 mW for the block, 239.6 mW of it in the partitions and SRAMs
    * - placed cells
-     - 12,407
-     - 27,014, and 76,642 for the block
+     - 9,621
+     - 25,524, and 63,008 for the block
    * - DRC, LVS
      - clean
      - clean, four partitions merged
@@ -176,16 +176,16 @@ The block has 24 chains, all on the west edge. Chain *k* runs from ``scan_in[k]`
 ==========  ============  ======================================================  ==========================================
 chains      clock         content                                                 length in flops
 ==========  ============  ======================================================  ==========================================
-0 to 15     ``clk``       chain *k* mod 4 of partition *k* div 4, between a top   524 (even chains), 525 (odd chains)
+0 to 15     ``clk``       chain *k* mod 4 of partition *k* div 4, between a top   518 (*k* mod 4 = 0 or 1), 531 (*k* mod 4 = 2 or 3)
                           flop beside ``scan_in[k]`` and one beside
                           ``scan_out[k]``
 16 to 22    ``clk``       the top's own registers                                 580 (16, 18, 20), 581 (17, 19, 21, 22)
 23          ``ring_clk``  the ring slave                                          180
 ==========  ============  ======================================================  ==========================================
 
-Each partition has four chains on ``clk``, and chain *k* of the block is two flops longer than the partition chain inside it. The scan shift check therefore runs on both levels: on the partition alone (4 chains) and on the block (24 chains, which contain every partition's four), 28 chains in its logs but 24 at the block's pins. No chain is planned longer than 700 flops.
+Each partition has four chains on ``clk``, stitched by clock branch: chains 0 and 1 (516 flops each) hold the registers on the free-running tree, and chains 2 and 3 (529 each) those behind the clock gates, each starting on the free-running flop nearest its scan input, so that each crosses between the trees once. Chain *k* of the block is two flops longer than the partition chain inside it. The scan shift check therefore runs on both levels: on the partition alone (4 chains) and on the block (24 chains, which contain every partition's four), 28 chains in its logs but 24 at the block's pins. No chain is planned longer than 700 flops.
 
-ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 21 and 22 invert, and the others do not.
+ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 2, 3, 6, 7, 10, 11, 14, 15, 17, 19, 21 and 22 invert, and the others do not (own check ``scan_shift``, run ``signoff-2``).
 
 To shift, hold ``scan_en`` high and drive both clocks at 100 MHz on their own pins. The two clocks need no phase relation. There is no ``test_mode`` pin. With ``scan_en`` high every clock gate is open (its test enable takes ``scan_en``) and the memory wrappers hold chip enable and write enable low, so no memory is read or written during shift. The memories are on no chain and have no bypass, so in a capture cycle (``scan_en`` low, timed by the functional mode) they act on whatever the chains loaded. The resets are synchronous, so their pins need no particular level during shift.
 
@@ -242,6 +242,11 @@ Partition, ``build/handoff/urpf_lookup/``:
      - ``views``
      - extraction of the final database in the SS session
      - only the TT and FF sessions of ``views`` and the SDC step of ``handoff``
+   * - register clock latency
+     - ``urpf_lookup_latency.txt``
+     - ``views``
+     - the registers' mean, earliest and latest clock arrival from the clock port at SS, with the functional SDC's derates and no driver on the port, in the SS session
+     - the top's clock tree stage, which balances each partition at its clock pin plus this mean
    * - SDC func, shift
      - ``urpf_lookup.func.sdc``, ``urpf_lookup.shift.sdc``
      - ``handoff``
