@@ -253,9 +253,9 @@ proc ct_report_macro_clock_slew { } {
 # REGISTER LATENCY BESIDE THE VIEWS
 # A timing view's min_clock_tree_path and max_clock_tree_path are the earliest and the latest clock pin
 # inside it, the SRAMs' included, and their midpoint need not be where the registers lie. Once the SRAM
-# clocks hung on the gated tree's root, the midpoint (212.1 ps at SS) stood 70.2 ps before the registers'
-# mean (282.3 ps, release11-run-1), and the top, balanced on the midpoint, clocked the partitions 22 to
-# 39 ps after its own registers. So the registers' mean clock latency, in ps at this session's corner and
+# clocks hung on the gated tree's root, the midpoint (212.1 ps at SS) stood 49.5 ps before the registers'
+# mean (261.6 ps at SS with the derates and no driver on the clock port, release11-run-1), and the top,
+# balanced on the midpoint, clocked the partitions 22 to 39 ps after its own registers. So the registers' mean clock latency, in ps at this session's corner and
 # derates, with the clock source latency at zero, is written beside the views, and a parent balances on it.
 proc ct_write_register_latency { path } {
   set values {}
