@@ -134,11 +134,6 @@ eco_elapsed "setup repair"
 # which put the counters' hold at FF 14 ps below the extracted value (-41.4 against -27.5 ps). The nets
 # themselves are unchanged, so their extracted values are read again before hold repair.
 eco_read_spef $::env(RESULTS_DIR)/5_eco_before.spef
-# The top's retiming registers capture the partitions' outputs. On run signoff-3 flat timing read up to
-# 12.4 ps less hold on those paths than the partition's FF view, on which this repair works (-2.4 against
-# +10 ps), so their clock pins carry 15 ps more hold uncertainty here, as the memory clock pins do in the
-# flow's constraints. A scratch ECO of that run so passed flat timing at +0.5 ps (run record signoff-3).
-set_clock_uncertainty -hold 25 [get_pins -hierarchical {*u_retime*/CLK}]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
 eco_elapsed "hold repair"

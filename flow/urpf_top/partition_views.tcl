@@ -9,15 +9,22 @@ set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 set database $::env(TOP_PARTITION_ODB)
 
 read_db $database
+set library_files {}
 foreach group { AO INVBUF OA SIMPLE SEQ } {
   foreach flavour { LVT RVT SLVT } {
-    foreach library_file [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_*] {
-      read_liberty $library_file
-    }
+    lappend library_files {*}[glob $library_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_*]
   }
 }
 foreach macro { fakeram7_256x32 fakeram_256x64 fakeram7_64x256 } {
-  read_liberty $library_dir/$macro.lib
+  lappend library_files $library_dir/$macro.lib
+}
+# The FF view serves hold, and is written from the early capacitances (flow/lib/view_libraries.tcl)
+if { $corner_tag eq "FF" } {
+  source $::env(URPF_ROOT)/flow/lib/view_libraries.tcl
+  set library_files [vl_early_capacitance_libraries $library_files $::env(TOP_VIEWS)/hold_libraries]
+}
+foreach library_file $library_files {
+  read_liberty $library_file
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The partition's SDC drives its clock port through a buffer, which write_timing_model would count into

@@ -10,7 +10,14 @@ set design $::env(DESIGN_NAME)
 # One corner in this session, the partition's view of that corner among them. With several loaded, every
 # view would get the slow clock-to-output.
 set prefix [dict get { SS WC TT TC FF BC } $corner]
-foreach library_file [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+set library_files [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+# The FF view serves hold, and is written from the early capacitances (flow/lib/view_libraries.tcl); the
+# partition's FF view was written so too
+if { $corner eq "FF" } {
+  source $::env(URPF_ROOT)/flow/lib/view_libraries.tcl
+  set library_files [vl_early_capacitance_libraries $library_files $views/hold_libraries]
+}
+foreach library_file $library_files {
   read_liberty $library_file
 }
 read_liberty $::env(VIEW_PARTITION)/urpf_lookup_$corner.lib
