@@ -22,8 +22,11 @@ BOUNDARY_OFFSET_PS = 30.0
 # Netlists that replace signoff's, by level
 NETLISTS = {}
 
-# Setup at the slow corner and hold at the fast one, each mode, one corner in each session
-SESSIONS = [(mode, corner, side) for mode in ("func", "shift") for corner, side in (("SS", "max"), ("FF", "min"))]
+# Setup at the slow corner and hold at every corner, each mode, one corner and one side in each session. Hold
+# is read at SS and TT too, since the partition's SS and TT timing views carry the late clock-to-output arcs
+# (only its FF view carries the early ones), so the top's sign-off can't judge hold at those corners.
+SESSIONS = [(mode, corner, side) for mode in ("func", "shift")
+            for corner, side in (("SS", "max"), ("SS", "min"), ("TT", "min"), ("FF", "min"))]
 
 LEVELS = {
     "lookup": {"module": "urpf_lookup", "signoff": "build/signoff_lookup_full",
@@ -62,7 +65,7 @@ if { "@LEVEL@" eq "top" } {
 }
 
 # RESULTS
-report_checks -path_delay @SIDE@ -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > @FOLDER@/paths_@MODE@_@CORNER@.rpt
+report_checks -path_delay @SIDE@ -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > @FOLDER@/paths_@TAG@.rpt
 set slack [sta::worst_slack_cmd @SIDE@]
 set total [sta::total_negative_slack_cmd @SIDE@]
 set count 0
@@ -122,7 +125,7 @@ def level_inputs(level, corner):
 
 # Run-time copies of the kit's sequential views without the clock gate's conditions on its clock arcs, as
 # signoff reads them: with the conditions OpenSTA passes no edge through a gate whose ENA or SE is held high.
-def libraries(corner, mode, folder):
+def libraries(corner, tag, folder):
     found = []
     for vt in ("RVT", "LVT", "SLVT"):
         for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SEQ", "220123"), ("SIMPLE", "211120")):
@@ -135,7 +138,7 @@ def libraries(corner, mode, folder):
     for path in found:
         if "_SEQ_" in path.name:
             text = path.read_text()
-            copy = folder / f"{mode}_{path.name}"
+            copy = folder / f"{tag}_{path.name}"
             copy.write_text(re.sub(r'when : "\(ENA\) \+ \(!ENA \* SE\)";', "", text))
             result.append(copy)
         else:
@@ -152,7 +155,11 @@ def run_session(level, mode, corner, side, folder):
     try:
         return session(level, mode, corner, side, folder)
     except Missing as error:
-        return f"FAIL {mode} {corner}: {error}"
+        return f"FAIL {mode} {corner} {check_name(side)}: {error}"
+
+
+def check_name(side):
+    return "setup" if side == "max" else "hold"
 
 
 def session(level, mode, corner, side, folder):
@@ -167,15 +174,18 @@ def session(level, mode, corner, side, folder):
     netlists.append(netlist)
     spefs = ["", spef] + spefs
     role = "slow" if side == "max" else "fast"
-    text = SESSION.replace("@LIBRARIES@", " ".join(str(path) for path in libraries(corner, mode, folder)))
+    check = check_name(side)
+    tag = f"{mode}_{corner}_{check}"
+    text = SESSION.replace("@LIBRARIES@", " ".join(str(path) for path in libraries(corner, tag, folder)))
     text = text.replace("@NETLISTS@", " ".join(str(path) for path in netlists)).replace("@MODULE@", module)
     text = text.replace("@SPEFS@", " ".join("{" + str(item) + "}" for item in spefs))
     text = text.replace("@VARS@", f"SIGNOFF_MODE {mode} SIGNOFF_CORNER {corner} SIGNOFF_ROLE {role}")
     text = text.replace("@SDC@", str(ROOT / f"constraints/{module}.{mode}.sdc")).replace("@LEVEL@", level)
     text = text.replace("@SIDE@", side).replace("@MODE@", mode).replace("@CORNER@", corner).replace("@FOLDER@", str(folder))
-    script = folder / f"{mode}_{corner}.tcl"
+    text = text.replace("@TAG@", tag)
+    script = folder / f"{tag}.tcl"
     script.write_text(text)
-    log = folder / f"{mode}_{corner}.log"
+    log = folder / f"{tag}.log"
     with log.open("w") as out:
         done = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], stdout=out, stderr=subprocess.STDOUT,
                               cwd=ROOT, timeout=3600)
@@ -183,14 +193,14 @@ def session(level, mode, corner, side, folder):
     results = re.findall(r"^RESULT (\S+) (\S+) (\S+) wns_ps (\S+) tns_ps (\S+) failing (\d+)$", output, re.M)
     problems = re.findall(r"^(?:Error.*|Warning[^:]*:.*(?:not found|black box|no liberty|unannotated|not annotated).*)$", output, re.M)
     if done.returncode != 0 or len(results) != 1:
-        return f"FAIL {mode} {corner}: sta stopped (exit {done.returncode}), see {log}"
+        return f"FAIL {mode} {corner} {check}: sta stopped (exit {done.returncode}), see {log}"
     if problems:
-        return f"FAIL {mode} {corner}: {problems[0]}, see {log}"
+        return f"FAIL {mode} {corner} {check}: {problems[0]}, see {log}"
     _, _, _, wns, tns, failing = results[0]
-    check = "setup" if side == "max" else "hold"
     good = float(wns) >= 0
     lines = [f"{'PASS' if good else 'FAIL'} {mode} {corner} {check}: WNS {float(wns):.1f} ps, TNS {float(tns):.1f} ps, {failing} failing endpoints"]
-    if mode == "func":
+    # Clock arrivals once a corner: SS from its setup session
+    if mode == "func" and (corner, side) != ("SS", "min"):
         lines += clock_lines(output, corner, log)
     return "\n".join(lines)
 
