@@ -45,3 +45,41 @@ proc vl_early_capacitance_libraries { files folder } {
   utl::info FLW 71 "hold view: $ranges capacitance ranges set to their lower end in [llength $files] libraries"
   return $copies
 }
+
+# INPUT TRANSITION AT A PARTITION'S PINS
+# A view's setup and hold checks at its data inputs are scalars, found with an ideal transition at the
+# input, while the delay of the first cell inside (often a hold buffer at the pin) grows with the transition
+# that the parent delivers. On run signoff-4 the top drove tbl_mask[1] of partition 3 through a long wire
+# with a 372 ps transition at the pin; the top's sign-off read that path on the view at +73.6 ps of setup
+# at SS, and flat timing at -58.9 ps. The top's flow therefore reads copies of the partition's views whose
+# data inputs carry a max_transition, so that its repairs keep the transition at those pins within it, where
+# the first cell's delay stays within about 15 ps of the ideal one (HB4xp67 at SS into 5.7 fF: 146.3 ps at
+# 0 ps, 160.6 ps at 50 ps, 170.9 ps at 80 ps). The hand-off views and sign-off keep the views as written, and
+# flat timing judges the paths. The clock pin and the quasi-static scan enable are left out.
+proc vl_limit_input_transition { path limit_ps { exempt { clk scan_en } } } {
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  set out {}
+  set count 0
+  set start 0
+  set pattern {pin\("([^"]+)"\) \{\n(\s*)direction : input;\n}
+  while { [regexp -start $start -indices $pattern $text whole name indent] } {
+    lassign $whole first last
+    append out [string range $text $start $last]
+    set pin [string range $text {*}$name]
+    if { [lsearch -exact $exempt [regsub {\[\d+\]$} $pin {}]] < 0 } {
+      append out "[string range $text {*}$indent]max_transition : $limit_ps;\n"
+      incr count
+    }
+    set start [expr { $last + 1 }]
+  }
+  append out [string range $text $start end]
+  if { $count == 0 } {
+    utl::error FLW 72 "no data input in $path"
+  }
+  set stream [open $path w]
+  puts -nonewline $stream $out
+  close $stream
+  utl::info FLW 73 "[file tail $path]: max_transition $limit_ps ps on $count data inputs"
+}
