@@ -3,7 +3,7 @@ Integration notes
 
 ``urpf_top`` is the IPv4 reverse-path forwarding block of the line card: four hardened ``urpf_lookup`` partitions, one for each port parser, under a top that holds the update engine and queue, the drop counters, the register ring slave and the port retiming. These notes are for the chip team that places it beside the four port parsers, the control-plane DMA and the register ring. The behaviour at the ports is in the interface specification, and the reasons behind the numbers below are in the plan.
 
-Release 1.1 is built by one ``make signoff`` from a clean checkout at commit ``bffec47`` (run ``signoff-3``). Every figure in these notes that can change with a build comes from that run. Release 1.0 (commit ``a229a66``, run ``signoff-1``) has the same ports, pins, outline and behaviour, and fewer hold buffers separate the two. Release 1.1 misses one of its targets: flat timing across both levels reads -2.4 ps of hold at FF inside the block (Known limits).
+Release 1.1 is built by one ``make signoff`` from a clean checkout at commit ``ea6404d`` (run ``signoff-5``). Every figure in these notes that can change with a build comes from that run. Release 1.0 (commit ``a229a66``, run ``signoff-1``) has the same ports, pins, outline and behaviour, and fewer hold buffers separate the two. Release 1.1 meets every target of its job, flat timing across both levels at every corner among them.
 
 Instantiation
 -------------
@@ -27,22 +27,22 @@ Release figures
      - SIGNOFF PASS, 30 checks passed
    * - worst setup slack at SS, func and shift
      - +35.0 ps func, +3,635 ps shift
-     - +11.8 ps func, +24.2 ps shift
+     - +10.3 ps func, +11.5 ps shift
    * - worst hold slack at FF, func and shift
      - +0.5 ps in both
-     - +8.7 ps in both
+     - +2.6 ps in both
    * - flat timing across both levels
      - --
-     - +11.8 ps setup at SS, -2.4 ps hold at FF (Known limits)
-   * - port register skew at SS (limit 50 ps)
+     - setup +10.3 ps at SS; hold +15.0 ps at SS, +14.1 ps at TT, +0.5 ps at FF
+   * - port register skew (limit 50 ps)
      - 41.2 ps
-     - 26.4 ps
+     - 26.5 ps
    * - mean ``clk`` insertion delay, SS and FF
      - 298.1 ps, 188.1 ps
-     - 448.3 ps, 293.9 ps
+     - 444.5 ps, 290.8 ps
    * - mean ``ring_clk`` insertion delay, SS and FF
      - --
-     - 128.1 ps, 79.1 ps
+     - 132.9 ps, 84.2 ps
    * - static IR drop, worst rail
      - 0.63% (4.4 mV, limit 1.0%)
      - 1.86% (13.0 mV, limit 2.0%)
@@ -51,7 +51,7 @@ Release figures
      - 254.2 mW for the block, 238.9 mW of it in the partitions and SRAMs
    * - placed cells
      - 9,004
-     - 25,728, and 61,744 for the block
+     - 25,915, and 61,931 for the block
    * - DRC, LVS
      - clean
      - clean, four partitions merged
@@ -185,7 +185,7 @@ chains      clock         content                                               
 
 Each partition has four chains on ``clk``, stitched by clock branch: chains 0 and 1 (516 flops each) hold the registers on the free-running tree, and chains 2 and 3 (529 each) those behind the clock gates, each starting on the free-running flop nearest its scan input, so that each crosses between the trees once. Chain *k* of the block is two flops longer than the partition chain inside it. The scan shift check therefore runs on both levels: on the partition alone (4 chains) and on the block (24 chains, which contain every partition's four), 28 chains in its logs but 24 at the block's pins. No chain is planned longer than 700 flops.
 
-ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 2, 3, 6, 7, 10, 11, 14, 15, 17, 19, 21 and 22 invert, and the others do not (own check ``scan_shift``, run ``signoff-3``).
+ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 2, 3, 6, 7, 10, 11, 14, 15, 17, 19, 21 and 22 invert, and the others do not (own check ``scan_shift``, run ``signoff-5``).
 
 To shift, hold ``scan_en`` high and drive both clocks at 100 MHz on their own pins. The two clocks need no phase relation. There is no ``test_mode`` pin. With ``scan_en`` high every clock gate is open (its test enable takes ``scan_en``) and the memory wrappers hold chip enable and write enable low, so no memory is read or written during shift. The memories are on no chain and have no bypass, so in a capture cycle (``scan_en`` low, timed by the functional mode) they act on whatever the chains loaded. The resets are synchronous, so their pins need no particular level during shift.
 
@@ -221,7 +221,7 @@ Partition, ``build/handoff/urpf_lookup/``:
      - ``urpf_lookup_SS.lib``
      - ``views``
      - timing model of the final database with its SPEF and functional SDC
-     - the top's flow (timing and setup repair); the top's SS view session; the top's sign-off at SS; the top's SDC step of ``handoff``
+     - the top's flow (timing and setup repair), through a copy with a 60 ps max_transition on each data input (Known limits); the top's SS view session; the top's sign-off at SS; the top's SDC step of ``handoff``
    * - Liberty TT
      - ``urpf_lookup_TT.lib``
      - ``views``
@@ -230,8 +230,8 @@ Partition, ``build/handoff/urpf_lookup/``:
    * - Liberty FF
      - ``urpf_lookup_FF.lib``
      - ``views``
-     - as SS
-     - the top's flow (hold repair); the top's FF view session; the top's sign-off at FF
+     - as SS, with every cell input at the lower end of its capacitance range, so that the clock-to-output arcs are the early arrivals (What the views rest on)
+     - the top's flow (hold repair), through a copy as for SS; the top's FF view session; the top's sign-off at FF
    * - netlist
      - ``urpf_lookup.v``
      - ``views``
@@ -277,7 +277,7 @@ Top, ``build/handoff/urpf_top/``:
    * - Liberty SS, TT, FF
      - ``urpf_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``views-top``
-     - timing model of the final database with its SPEF and functional SDC, each partition by its Liberty view of the same corner
+     - timing model of the final database with its SPEF and functional SDC, each partition by its Liberty view of the same corner; FF as the partition's FF view, from the early capacitances
      - no step
    * - netlist
      - ``urpf_top.v``
@@ -300,6 +300,7 @@ Built but read by no step: the partition's netlist and mode SDCs, and every view
 What the views rest on:
 
 - Each Liberty view is written in a session with only its own corner loaded, from the functional SDC with every driving cell ignored, so the arcs have ideal drivers and the fast view keeps fast delays. The views leave out the 5% derate, which the chip applies to them as to its other cells, and keep the 10% on the memories.
+- A Liberty view has one table for each clock-to-output arc, and the installed OpenROAD's ``write_timing_model`` fills it from the late analysis. Within one corner the late analysis differs from the early one by the cells' input capacitance ranges (about 20% wide on ASAP7), by 11 to 17 ps on the partition's outputs at FF. The FF views, which serve hold, are therefore written from copies of the cell libraries whose ranges end at their lower value, and carry the early arrivals. The SS and TT views carry the late ones: setup is right at every corner, and hold read through the SS or TT view at a path leaving a partition is optimistic by up to about 5% of the partition's clock-to-output delay (flat timing read -10.5 ps at SS where the SS view read +14.6 ps, run ``signoff-3``). The project's flat timing check reads hold at SS, TT and FF across both netlists for that reason, and a chip that times hold at SS or TT on these views should do the same or add that margin.
 - ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 - The netlists carry no supply pins. The top's netlist instantiates ``urpf_lookup`` four times, so a flat analysis needs both levels' netlists and the partition's SPEF read under each instance path.
 - The mode SDCs place each port budget at the register nearest the mean clock arrival, as found at SS on the final database, and need nothing beyond SDC.
@@ -351,6 +352,6 @@ Known limits
 
   Setting ``WAIT`` to 0 avoids it, and no request is then ever passed unchecked. The cost falls on the update stream. The committed transaction still answers every lookup from its staging rows, but the engine holds the next transaction until every row is written, that is for as long as the flood lasts, with no bound. The queue takes about 2,048 more words, and then ``upd_ready`` stays low until the flood ends. A nonzero ``WAIT`` (at most 65,535) bounds the time from each commit to the next transaction to about ``WAIT`` + 30 cycles instead, at the cost of at most one unchecked request per port and transaction, about 15,000 a second on a flooded port at 65,535. These bounds are derived from the RTL's wait rule and pipeline depth, not measured.
 - A ring access within 20 ns of an edge of ``rst_n`` may be answered either as in reset (status error) or as out of it, because the ring side sees the core reset through two ``clk`` stages and a two-stage ``ring_clk`` synchronizer. A read whose core access is cut by a core reset returns either the right value with status good or status error, never a wrong value with good.
-- Flat timing of the block, both netlists with their extracted parasitics, reads -2.4 ps of hold at FF on nine paths from partition 0's ``vrd_data`` output registers to the top's retiming registers ``gen_port[0].u_retime.vrd_data[*]``, where the top's sign-off on the partition's FF timing view reads +8.7 ps or better (run ``signoff-3``). The paths lie inside the block, between its two levels. The miss is open, and the view's difference from flat timing on those paths is not yet traced.
+- The partition's timing views model each data input by scalar setup and hold checks found with an ideal transition at the pin, while the first cell inside (often a hold buffer) slows as the transition grows: a 372 ps transition cost one path 132 ps of setup that the view did not show (run record ``signoff-4``). The top's flow holds every partition data pin within 60 ps through copies of the views with that max_transition, and at sign-off's extraction the pins see at most 58.6 ps (run ``signoff-5``). The hand-off views carry no such limit, and a parent must keep the transition at those pins as low.
 - The partition's ``clk`` pin is 28.0 fF in its SS view (13.3 fF in run ``signoff-2``), since five SRAMs are fed from the clock port's net through a buffer about 160 um from the pin.
 - The kit's SRAM macros (fakeram7_256x32, fakeram_256x64, fakeram7_64x256, fakeram7_2048x39, fakeregfile_64x64) have abstracts and typical-only Liberty views but no layout. Both GDS files hold them as empty cells, so the chip must merge the memories' real layouts and run DRC and LVS again. Every timing, power and IR figure that rests on them is an estimate, and timing carries 10% on their delays and checks.

@@ -31,3 +31,7 @@ signoff-2,2026-12-25,6fa534a,urpf_top,final (make signoff),10.2,0,4.7,0,0,3903
 hold-variants-2,2026-12-25,scratch variant vK of 8a8c939,urpf_lookup,global route (variant),54.5,0,10.0,,,1434
 signoff-3,2026-12-25,bffec47,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
 signoff-3,2026-12-25,bffec47,urpf_top,final (make signoff),11.8,0,8.7,0,0,3930
+signoff-4,2026-12-25,067c23a,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
+signoff-4,2026-12-25,067c23a,urpf_top,final (make signoff),12.1,0,5.4,0,0,3938
+signoff-5,2026-12-26,ea6404d,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
+signoff-5,2026-12-26,ea6404d,urpf_top,final (make signoff),10.3,0,2.6,0,0,3947
