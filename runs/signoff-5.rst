@@ -44,7 +44,7 @@ The top::
     [INFO FLW-0120] ECO: 18 threshold swaps
     [INFO FLW-0090] 5_eco_swapped: slow setup_wns_ps 10.3 setup_tns_ps 0.0 hold_wns_ps 22.9
 
-Placement's first slew repair found 381 nets over their limits (310 in signoff-4) and inserted 1,502 buffers (1,306), most of the difference on the partition inputs. The tree stage's hold repair left -15.5 ps at FF (RSZ-0064), which the repair after global routing closed (+10.0 ps at FF). At the ECO's start hold at FF read +0.7 ps, and setup -32.2 ps at SS; 18 threshold swaps after the reroute took setup from -12.2 to +10.3 ps.
+Placement's first slew repair found 381 nets over their limits (310 in signoff-4) and inserted 1,502 buffers (1,306). The change in the flow is the partition inputs' new limit; the repaired nets were not counted by kind. The tree stage's hold repair left -15.5 ps at FF (RSZ-0064), which the repair after global routing closed (+10.0 ps at FF). At the ECO's start hold at FF read +0.7 ps, and setup -32.2 ps at SS; 18 threshold swaps after the reroute took setup from -12.2 to +10.3 ps.
 
 Sign-off
 --------
