@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(URPF_ROOT)/flow/urpf_lookup/place.tcl
 export TNS_END_PERCENT = 100
+# Placement is the first stage whose repair reads the setup margin, so it sits in this section and every
+# later stage follows its stamp
+export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
 # The SRAM clock pins leave the clock net for the tree builder and join the register tree after it
@@ -54,7 +57,6 @@ export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_lookup/clock.tcl
 # The partition keeps 4 to 6 ps of hold for flat timing at the top, so repair aims 10 ps above zero. The
 # SRAM inputs get more in the flow's constraints.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Clock nets go on M4 and M5, where setup.tcl estimates them

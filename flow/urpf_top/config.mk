@@ -50,6 +50,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(URPF_ROOT)/flow/urpf_top/place.tcl
 export TNS_END_PERCENT = 100
+# Placement is the first stage whose repair reads the setup margin, so it sits in this section and every
+# later stage follows its stamp
+export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
 # Every macro clock pin leaves the clock net for the tree builder. clock_detach.tcl builds the top's own
@@ -66,7 +69,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(URPF_ROOT)/flow/urpf_top/clock.tcl
 # Repair aims 10 ps above zero, and the memory inputs get more in the flow's constraints
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Clock nets go on M5 to M7, where setup.tcl estimates them
