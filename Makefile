@@ -22,6 +22,7 @@ help:
 	@echo "make check-floorplan-top  placed top against its floorplan and scan targets"
 	@echo "make picture-top   redraws the routed top's layout picture"
 	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
+	@echo "make hold-classes  hold buffers of a stage database by cause (HOLD_ODB=..., default the routed top)"
 	@echo "make handoff       every hand-off view of both levels in build/handoff, SDC for each mode"
 
 # CI
@@ -66,3 +67,9 @@ signoff-top: signoff-lookup final-top views-top
 
 signoff: signoff-top
 	$(MAKE) own-checks
+
+# Hold buffers of a stage database by cause (HOLD_ODB, default the routed top)
+HOLD_ODB ?= build/urpf_top/results/asap7/urpf_top/base/6_final.odb
+.PHONY: hold-classes
+hold-classes:
+	HOLD_CLASSES_ODB=$(HOLD_ODB) openroad -no_init -no_splash -exit scripts/hold_classes.tcl

@@ -99,7 +99,28 @@ flat timing, hold at SS, TT, FF    -10.5, -2.6,     +10.1, +13.9,    +15.0, +14.
 
 Signoff-3's flat hold at SS and TT was read afterwards on its databases by the extended check (run record signoff-4). Hold buffers are counted as ``hold<N>`` instances in each stage database, and cells without fill, tap and end cells. Release 1.0 (run signoff-1) had 3,930 hold buffers and 12,407 placed cells in the partition, and 3,650 and 27,014 at the top.
 
-The top's hold buffers are 49 more than in signoff-3: the tree stage inserts 165 more, now that the partitions' FF views carry the early clock-to-output arcs, and the later stages 116 fewer. They were not classed by cause in this run. The top's setup at SS, +10.3 ps, and its hold at FF, +2.6 ps (the partition's own +0.5 ps aside), are the thinnest margins of the release.
+The top's hold buffers are 49 more than in signoff-3: the tree stage inserts 165 more, now that the partitions' FF views carry the early clock-to-output arcs, and the later stages 116 fewer. The top's setup at SS, +10.3 ps, and its hold at FF, +2.6 ps (the partition's own +0.5 ps aside), are the thinnest margins of the release.
+
+Hold buffers by cause
+---------------------
+
+Counted afterwards on this run's databases by ``make hold-classes`` (``scripts/hold_classes.tcl``), which follows each chain of hold buffers back to its source through buffers and inverters and forward to its ends through up to eight levels of logic, and gives all of a chain's buffers to one class, in this order: a chain from an input port; one with a memory pin among its ends; one from a partition output; one whose only ends are scan inputs; one into a clock gate's enable; and every other chain into register D pins.
+
+=====================================  ===========  ===========  ===========  =============
+class                                  top,         top, after   top,         partition,
+                                       tree stage   global       final        final
+                                                    route
+=====================================  ===========  ===========  ===========  =============
+from an input port                     718          750          752          234
+into a memory                          567          581          594          173
+from a partition output                56           79           79           --
+scan hop only                          522          599          649          176
+into a clock gate enable               --           --           --           8
+other, into register D pins            50           56           62           57
+in all                                 1,913        2,065        2,136        648
+=====================================  ===========  ===========  ===========  =============
+
+The top's final database holds 2,136 hold buffers in 2,077 chains. The input port class rests on the port budgets' minimum input delay of 0 at the mean register clock, as in release 1.0. Into a memory, 594 buffers in 573 chains lie in front of the top memories' 364 timed inputs (78 on each drop counter register file, 52 on the update queue), since a chain counts there when a memory pin is among its ends through logic. At FF on the sign-off extraction the first drop counter register file's write clock arrives 53.7 ps after the register that launches its ``wdata_in[41]`` (337.9 against 284.2 ps), since its clock buffer hangs beside the pin on the same net as the registers' leaf buffers, 54.8 ps of delay against the leaf's 40.1 ps; with the memories' flat 55 ps hold and the flow's extra uncertainty, almost every input takes a buffer. Setup at SS into those memories is at least +175.5 ps and from their read data at least +118.1 ps (register files) and +501.6 ps (queue), so the top's memory clocks can move earlier, as the partition's did; this release does not move them.
 
 Not checked
 -----------
