@@ -2,8 +2,8 @@
 # The tree builder puts every macro on a tree of its own, with the clock gates, and balances that tree
 # coarsely: with the partitions on it, the latest of the top's registers were clocked 160 ps after their
 # mean and the partitions' registers 127 ps before it. Every macro clock pin is taken off the clock net
-# before the tree is built. The memories join the register tree of their own clock afterwards, beside
-# their pin, and each partition gets a feed from the trunk (top_trunk_partitions).
+# before the tree is built. The memories join the register tree of their own clock afterwards, through a
+# buffer beside their pin, and each partition gets a feed from the trunk (top_trunk_partitions).
 proc top_detach_macro_clocks { } {
   set ::top_detached {}
   foreach iterm [ct_macro_clock_pins] {
@@ -15,7 +15,17 @@ proc top_detach_macro_clocks { } {
   utl::info FLW 100 "[llength $::top_detached] macro clock pins taken off the clock nets for the tree"
 }
 
-proc top_attach_memory_clocks { buffer_master } {
+# The instance that drives a net, or NULL
+proc top_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc top_attach_memory_clocks { buffer_master { levels 0 } } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set dbu [$block getDbUnitsPerMicron]
@@ -58,16 +68,26 @@ proc top_attach_memory_clocks { buffer_master } {
     } else {
       set x [expr { [$box xMin] - $gap - [$master getWidth] }]
     }
+    # The feed net: the nearest leaf buffer's input net, or the net that many tree levels above it, so that
+    # the memory is clocked ahead of the registers that launch its inputs. The climb stops below a tap.
+    set feed [$best getNet]
+    for { set level 0 } { $level < $levels } { incr level } {
+      set driver [top_net_driver $feed]
+      if { $driver eq "NULL" || ![string match clkbuf_* [$driver getName]] || [string match clkbuf_tap_* [$driver getName]] } {
+        break
+      }
+      set feed [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $master "clkbuf_memory_$index"]
     set net [odb::dbNet_create $block "clknet_memory_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 102 [format "%s/%s on %s behind %s (%s), %.1f um from its leaf buffer" $inst_name $pin_name \
-      [$buffer getName] [[$best getNet] getName] $port [expr { double($best_distance) / $dbu }]]
+    utl::info FLW 102 [format "%s/%s on %s behind %s (%s), %.1f um from its nearest leaf buffer" $inst_name \
+      $pin_name [$buffer getName] [$feed getName] $port [expr { double($best_distance) / $dbu }]]
     incr index
   }
 }

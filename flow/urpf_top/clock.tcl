@@ -1,5 +1,10 @@
 # MEMORY CLOCK PINS
-top_attach_memory_clocks BUFx24_ASAP7_75t_L
+# Each memory clock pin gets a buffer beside it, fed two tree levels above the nearest registers' leaf
+# buffer (the tap's net in the north column), so that the memories are clocked no later than the registers
+# that launch their inputs. Fed beside the leaf buffers, as before, the register files' write clocks came
+# 53.7 ps after those registers at FF, and their inputs took 581 of the top's 2,065 hold buffers at global
+# route; fed two levels higher, 103 of 1,658 (run record top-memory-clock-1).
+top_attach_memory_clocks BUFx24_ASAP7_75t_L 2
 
 # SCAN OUTPUT BUFFERS
 stage_buffer_outputs scan_out* BUFx4_ASAP7_75t_L
