@@ -165,7 +165,7 @@ Clock trees
 
 The partition's tree is the tree builder's, built at the slow corner with the SRAM clock pins taken off before it and hung after it on the root net of the clock gates' tree, one buffer below the port, each through a buffer half way along a path clear of the macro columns. The five SRAMs whose clear path from that net is longer than 75 um (level 3, level 4 bank b and both masks) would hang on the far end of a branch that global routing takes round the mask column; they hang instead on one buffer of their own on the clock port's net, in the channel between the mask column and the east column, each through a feed buffer beside its pin. That longer port net also delays the gated tree behind the root buffer. Every SRAM is so clocked 36 to 100 ps ahead of the registers that launch its write data at FF (run record hold-variants-2), which keeps hold repair on their inputs small. The tree builder inserts no dummy loads in the partition.
 
-The top's ``clk`` sinks lie in an L, the south band and the west column, and the tree builder clustered them as if they filled the die. Its upper branches crossed the partitions, one band branch was fed from the column 400 um back along the band, and the registers spread over 346 to 611 ps (``top-route-3``). The top therefore builds its own trunk: a root buffer at the ``clk`` pin, stations at most 95 um apart along the band to the column's foot and to partition 3, and three stations up the column. The registers of each band segment under a partition and of each third of the column hang on a tap at their centroid, each clock gate on a feed buffer beside it, and each partition's clock pin on a feed buffer below it. The tree builder builds only below the taps and the gates. After it, every tap, gate and partition is delayed to the latest of them by a chain of trunk buffers in front of its entry, with each partition counted at its pin plus its registers' mean clock latency, which the partition writes beside its views at SS. The midpoint of the view's earliest and latest clock pin would not serve, since the early SRAM clocks pull it 50 ps below the registers. The memories join the nearest register leaf net beside their pins.
+The top's ``clk`` sinks lie in an L, the south band and the west column, and the tree builder clustered them as if they filled the die. Its upper branches crossed the partitions, one band branch was fed from the column 400 um back along the band, and the registers spread over 346 to 611 ps (``top-route-3``). The top therefore builds its own trunk: a root buffer at the ``clk`` pin, stations at most 95 um apart along the band to the column's foot and to partition 3, and three stations up the column. The registers of each band segment under a partition and of each third of the column hang on a tap at their centroid, each clock gate on a feed buffer beside it, and each partition's clock pin on a feed buffer below it. The tree builder builds only below the taps and the gates. After it, every tap, gate and partition is delayed to the latest of them by a chain of trunk buffers in front of its entry, with each partition counted at its pin plus its registers' mean clock latency, which the partition writes beside its views at SS. The midpoint of the view's earliest and latest clock pin would not serve, since the early SRAM clocks pull it 50 ps below the registers. Each memory clock pin hangs on a buffer beside it, fed two tree levels above the nearest register leaf buffer (in the north column the tap's own net), so that the memories are clocked no later than the registers that launch their inputs; fed at the leaf level, the register files' write clocks came 53.7 ps after those registers at FF, and their inputs took about 580 hold buffers (run record ``top-memory-clock-1``).
 
 Floorplan
 ---------
