@@ -32,7 +32,7 @@ other, into register D pins    56      69      58
 in all                         2,065   1,814   1,658
 =============================  ======  ======  ======
 
-In c the north column's four register file clocks hang on the tap's own net (``clknet_tap_column_north``) and the middle column's four and the queue's on the first net below its tap (``clknet_0_clknet_tap_column_middle``), whose tree is one level deeper. On the tree-stage database of c at FF, the first register file's write clock arrives at 285.0 ps against 282.3 ps at the register that launches its ``write_flush_q`` path (variant a: 337.9 against 284.2 ps on the release's extraction), and that input meets hold by +15.4 ps without a buffer. Into the memories, setup at SS falls by the same move, to +58.9 ps at the queue's ``ce_in`` at global route, and from the memories it rises to +195.2 ps. The flow's worst hold at FF after global route in c, -3.8 ps, is ``scan_en`` into the register files' ``ren_in``: the repair leaves it (RSZ-0064), and sign-off holds ``scan_en`` constant in both modes, so no sign-off check reads that path. The scan hop class grows by 70 buffers in c; not traced.
+In c the north column's four register file clocks hang on the tap's own net (``clknet_tap_column_north``) and the middle column's four and the queue's on the first net below its tap (``clknet_0_clknet_tap_column_middle``), whose tree is one level deeper. On the tree-stage database of c at FF, the first register file's write clock arrives at 285.0 ps against 282.3 ps at the register that launches its ``write_flush_q`` path (variant a: 337.9 against 284.2 ps on the release's extraction), and that input meets hold by +15.4 ps without a buffer. Into the memories, setup at SS falls by the same move, to +58.9 ps at the queue's ``ce_in`` at global route, and from the memories it rises to +195.2 ps. The flow's worst hold at FF after global route in c, -3.8 ps, is ``scan_en`` into the register files' ``ren_in``: the repair leaves it (RSZ-0064), and sign-off holds ``scan_en`` constant in both modes, so no sign-off check reads that path. The scan hop class grows by 70 buffers in c. Counted by the clock branches of each hop's launching and capturing registers (``tap_*`` nets), hops from the middle column into the north column take 58 buffers instead of 9 and hops within the middle column 39 instead of 25, while hops out of the north column take 65 fewer (31 and 16 instead of 62 and 50): the skew between the two columns' registers moved, and in c the north column's tap net also carries the four register file feeds. The arrivals behind that move were not measured.
 
 Variant c goes into the flow (``flow/urpf_top/clock.tcl``), and its release run is signoff-6.
 
@@ -41,4 +41,4 @@ Not checked
 
 - The variants were judged at global route only; detailed routing, the ECO stage and sign-off of c are in signoff-6.
 - Three levels would reach the taps themselves only in the middle column; not tried.
-- The 70 more scan hop buffers in c were not traced to their paths.
+- The move in skew between the north and middle columns' registers in c was counted by hop, not measured as arrivals.
