@@ -3,7 +3,7 @@ Integration notes
 
 ``urpf_top`` is the IPv4 reverse-path forwarding block of the line card: four hardened ``urpf_lookup`` partitions, one for each port parser, under a top that holds the update engine and queue, the drop counters, the register ring slave and the port retiming. These notes are for the chip team that places it beside the four port parsers, the control-plane DMA and the register ring. The behaviour at the ports is in the interface specification, and the reasons behind the numbers below are in the plan.
 
-Release 1.1 is built by one ``make signoff`` from a clean checkout at commit ``ea6404d`` (run ``signoff-5``). Every figure in these notes that can change with a build comes from that run. Release 1.0 (commit ``a229a66``, run ``signoff-1``) has the same ports, pins, outline and behaviour, and fewer hold buffers separate the two. Release 1.1 meets every target of its job, flat timing across both levels at every corner among them.
+Release 1.1 is built by one ``make signoff`` from a clean checkout at commit ``5849d6e`` (run ``signoff-6``). Every figure in these notes that can change with a build comes from that run. The partition and its views are the same as in the earlier release 1.1 run ``signoff-5`` (commit ``ea6404d``); the top now feeds its memory clocks higher in its tree, with 406 fewer hold buffers. Release 1.0 (commit ``a229a66``, run ``signoff-1``) has the same ports, pins, outline and behaviour, and fewer hold buffers separate the two. Release 1.1 meets every target of its job, flat timing across both levels at every corner among them.
 
 Instantiation
 -------------
@@ -27,31 +27,31 @@ Release figures
      - SIGNOFF PASS, 30 checks passed
    * - worst setup slack at SS, func and shift
      - +35.0 ps func, +3,635 ps shift
-     - +10.3 ps func, +11.5 ps shift
+     - +11.6 ps func, +29.6 ps shift
    * - worst hold slack at FF, func and shift
      - +0.5 ps in both
-     - +2.6 ps in both
+     - +2.8 ps in both
    * - flat timing across both levels
      - --
-     - setup +10.3 ps at SS; hold +15.0 ps at SS, +14.1 ps at TT, +0.5 ps at FF
+     - setup +11.6 ps at SS; hold +15.1 ps at SS, +13.9 ps at TT, +0.5 ps at FF
    * - port register skew (limit 50 ps)
      - 41.2 ps
-     - 26.5 ps
+     - 26.1 ps
    * - mean ``clk`` insertion delay, SS and FF
      - 298.1 ps, 188.1 ps
-     - 444.5 ps, 290.8 ps
-   * - mean ``ring_clk`` insertion delay, SS and FF
+     - 441.4 ps, 289.0 ps
+   * - ``ring_clk`` insertion delay over its 180 registers, SS and FF
      - --
-     - 132.9 ps, 84.2 ps
+     - 126.9 to 137.8 ps, 77.6 to 88.9 ps
    * - static IR drop, worst rail
      - 0.63% (4.4 mV, limit 1.0%)
      - 1.86% (13.0 mV, limit 2.0%)
    * - power at TT, bench workload
      - 51.8 mW, 46.9 mW of it in the SRAMs
-     - 254.2 mW for the block, 238.9 mW of it in the partitions and SRAMs
+     - 254.1 mW for the block, 238.9 mW of it in the partitions and SRAMs
    * - placed cells
      - 9,004
-     - 25,915, and 61,931 for the block
+     - 25,508, and 61,524 for the block
    * - DRC, LVS
      - clean
      - clean, four partitions merged
@@ -185,7 +185,7 @@ chains      clock         content                                               
 
 Each partition has four chains on ``clk``, stitched by clock branch: chains 0 and 1 (516 flops each) hold the registers on the free-running tree, and chains 2 and 3 (529 each) those behind the clock gates, each starting on the free-running flop nearest its scan input, so that each crosses between the trees once. Chain *k* of the block is two flops longer than the partition chain inside it. The scan shift check therefore runs on both levels: on the partition alone (4 chains) and on the block (24 chains, which contain every partition's four), 28 chains in its logs but 24 at the block's pins. No chain is planned longer than 700 flops.
 
-ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 2, 3, 6, 7, 10, 11, 14, 15, 17, 19, 21 and 22 invert, and the others do not (own check ``scan_shift``, run ``signoff-5``).
+ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 2, 3, 6, 7, 10, 11, 14, 15, 17, 19, 21 and 22 invert, and the others do not (own check ``scan_shift``, run ``signoff-6``).
 
 To shift, hold ``scan_en`` high and drive both clocks at 100 MHz on their own pins. The two clocks need no phase relation. There is no ``test_mode`` pin. With ``scan_en`` high every clock gate is open (its test enable takes ``scan_en``) and the memory wrappers hold chip enable and write enable low, so no memory is read or written during shift. The memories are on no chain and have no bypass, so in a capture cycle (``scan_en`` low, timed by the functional mode) they act on whatever the chains loaded. The resets are synchronous, so their pins need no particular level during shift.
 

@@ -35,3 +35,6 @@ signoff-4,2026-12-25,067c23a,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,143
 signoff-4,2026-12-25,067c23a,urpf_top,final (make signoff),12.1,0,5.4,0,0,3938
 signoff-5,2026-12-26,ea6404d,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
 signoff-5,2026-12-26,ea6404d,urpf_top,final (make signoff),10.3,0,2.6,0,0,3947
+top-memory-clock-1,2026-12-26,scratch variant c of 87154d9,urpf_top,global route (variant),-0.8,-0.8,-3.8,0,,3884
+signoff-6,2026-12-26,5849d6e,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
+signoff-6,2026-12-26,5849d6e,urpf_top,final (make signoff),11.6,0,2.8,0,0,3903

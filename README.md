@@ -4,35 +4,35 @@ Jesolo-URPF is the IPv4 unicast reverse-path forwarding checker of a 12.8 Tb/s l
 
 <img src="doc/layout_top.png" width="700" alt="routed top">
 
-The routed top of run `signoff-5`, drawn by `make picture-top` without the supply straps: the four partitions in port order (blue), the drop counter register files and the upright update queue (orange) with their logic in the west column, and the port retiming registers in the south band.
+The routed top of run `signoff-6`, drawn by `make picture-top` without the supply straps: the four partitions in port order (blue), the drop counter register files and the upright update queue (orange) with their logic in the west column, and the port retiming registers in the south band.
 
 ## Status
 
-**Release 1.1, at commit `ea6404d` (run `signoff-5`): SIGNOFF PASS at both levels, and every own check passes.** One `make signoff` on a clean checkout of `ea6404d` (2 h 13 min 57 s) built the partition and the top from RTL to GDS, the top's ECO stage included, ran `signoff run` on both levels and then the own checks. `signoff run` passed at both levels with every release 1.1 goal in the sign-off configurations, and the own checks (scan shift, reset, flat timing across both levels at SS, TT and FF, targets) pass. Every 1.1 figure in the next table comes from `signoff-5`. Earlier runs of release 1.1 signed off both levels but failed flat timing: `signoff-3` (commit `bffec47`) on hold, which the partition's FF timing view had hidden, and `signoff-4` (commit `067c23a`) on one setup path into a partition input driven with a slow transition (run records `signoff-3`, `signoff-4`). **Release 1.0, at commit `a229a66` (run `signoff-1`), is signed off with every own check passing,** and it stays buildable from that commit.
+**Release 1.1, at commit `5849d6e` (run `signoff-6`): SIGNOFF PASS at both levels, and every own check passes.** One `make signoff` on a clean checkout of `5849d6e` (2 h 6 min 54 s) built the partition and the top from RTL to GDS, the top's ECO stage included, ran `signoff run` on both levels and then the own checks. `signoff run` passed at both levels with every release 1.1 goal in the sign-off configurations, and the own checks (scan shift, reset, flat timing across both levels at SS, TT and FF, targets) pass. Every 1.1 figure in the next table comes from `signoff-6`. Commits after `5849d6e` change documents, records and analysis scripts only. An earlier run of release 1.1, `signoff-5` at commit `ea6404d`, also passed sign-off and every own check, with the top's memory clocks fed at the leaf level and 406 more hold buffers at the top (run records `signoff-5`, `top-memory-clock-1`, `signoff-6`). Earlier runs signed off both levels but failed flat timing: `signoff-3` (commit `bffec47`) on hold, which the partition's FF timing view had hidden, and `signoff-4` (commit `067c23a`) on one setup path into a partition input driven with a slow transition (run records `signoff-3`, `signoff-4`). **Release 1.0, at commit `a229a66` (run `signoff-1`), is signed off with every own check passing,** and it stays buildable from that commit.
 
 The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, and the partition's register clock latency) are gathered by `make handoff` after `make signoff`. The integration notes list them with what each was built from and which step read it, together with the chip team's checklist and the known limits.
 
-| target | specification | 1.0 (`signoff-1`) | 1.1 (`signoff-5`) | source |
+| target | specification | 1.0 (`signoff-1`) | 1.1 (`signoff-6`) | source |
 |---|---|---|---|---|
 | lookups per cycle | 4.0 | 4.0 | 4.0 | bench `test=workload` |
 | latency | at most 16 cycles | 15 | 15 | bench, every request |
 | torn updates under load | none | none seen | none seen | bench `test=updates`, `test=commits` |
 | partition setup at SS, 1.0 GHz | slack at least 0; release 1.1: at least +30 ps | +36.4 ps | +35.0 ps | signoff `slack`, `goals` |
 | partition hold at FF | slack at least 0 | +11.1 ps | +0.5 ps | signoff `slack` |
-| top setup at SS, 1.0 GHz | slack at least 0; release 1.1: at least +7.0 ps | +7.0 ps | +10.3 ps | signoff `slack`, `goals` |
-| top hold at FF | slack at least 0 | +13.0 ps | +2.6 ps | signoff `slack` |
-| flat timing across the hierarchy | slack at least 0 | setup +1.6 ps, hold +12.3 ps (at FF only) | setup +10.3 ps at SS; hold +15.0 ps at SS, +14.1 ps at TT, +0.5 ps at FF; partitions 13.6 ps before to 2.6 ps after the top's mean clock arrival (limit 30) | own check `flat_timing` |
+| top setup at SS, 1.0 GHz | slack at least 0; release 1.1: at least +7.0 ps | +7.0 ps | +11.6 ps | signoff `slack`, `goals` |
+| top hold at FF | slack at least 0 | +13.0 ps | +2.8 ps | signoff `slack` |
+| flat timing across the hierarchy | slack at least 0 | setup +1.6 ps, hold +12.3 ps (at FF only) | setup +11.6 ps at SS; hold +15.1 ps at SS, +13.9 ps at TT, +0.5 ps at FF; partitions 9.1 ps before to 5.4 ps after the top's mean clock arrival (limit 30) | own check `flat_timing` |
 | partition hold buffers | release 1.1: at most 800 | 3,930 | 648 | own check `targets` |
 | partition placed cells | release 1.1: at most 9,500 | 12,407 | 9,004 | signoff `goals` |
 | partition cell area | release 1.1: at most 1,500 um2 | 1,783.6 um2 | 1,433.7 um2 | signoff `goals` |
 | partition power at TT, bench workload | release 1.1: below 52.1 mW | 52.1 mW | 51.8 mW | signoff `power`, `goals` |
-| top hold buffers | release 1.1: lower than 1.0 | 3,650 | 2,136 | own check `targets` |
-| top placed cells | release 1.1: at most 27,014 | 27,014 | 25,915 | signoff `goals` |
-| top cell area | release 1.1: at most 4,067.5 um2 | 4,067.5 um2 | 3,946.7 um2 | signoff `goals` |
-| top power at TT, bench workload | reported, no limit | 255.2 mW (240.2 in macros) | 254.2 mW (238.9 in macros) | signoff `power` |
-| port register skew | at most 50 ps | partition 30.2 ps, top 27.0 ps | partition 41.2 ps, top 26.5 ps | signoff `clocks` |
+| top hold buffers | release 1.1: lower than 1.0 | 3,650 | 1,730 | own check `targets` |
+| top placed cells | release 1.1: at most 27,014 | 27,014 | 25,508 | signoff `goals` |
+| top cell area | release 1.1: at most 4,067.5 um2 | 4,067.5 um2 | 3,903.3 um2 | signoff `goals` |
+| top power at TT, bench workload | reported, no limit | 255.2 mW (240.2 in macros) | 254.1 mW (238.9 in macros) | signoff `power` |
+| port register skew | at most 50 ps | partition 30.2 ps, top 27.0 ps | partition 41.2 ps, top 26.1 ps | signoff `clocks` |
 | slew | at most 0.32 ns | met at both levels | met at both levels | signoff `electrical` |
-| SLVT share | at most 28% | partition 0.3%, top 0.9% | partition 0.0%, top 1.2% | own check `targets` |
+| SLVT share | at most 28% | partition 0.3%, top 0.9% | partition 0.0%, top 1.5% | own check `targets` |
 | partition start utilization | 52% | 52.10% (run `lookup-place-1`) | unchanged | placement report |
 | partition outline | 1.5:1, 20,100 to 20,200 um2 | 116.26 x 173.31 um, 20,148 um2 | unchanged | signoff `goals` |
 | block outline | 3:1, 106,400 to 106,700 um2 | 565.38 x 188.46 um, 106,552 um2 | unchanged | signoff `goals` |
@@ -49,24 +49,25 @@ Timing, power and IR figures that rest on the fakeram views are estimates, becau
 
 ### Changes in release 1.1
 
-Release 1.1 takes the hold buffers out at their cause (run records `lookup-hold-study-1`, `hold-variants-1`, `release11-run-1`, `signoff-2`, `hold-variants-2`, `signoff-3`, `signoff-4` and `signoff-5`):
+Release 1.1 takes the hold buffers out at their cause (run records `lookup-hold-study-1`, `hold-variants-1`, `release11-run-1`, `signoff-2`, `hold-variants-2`, `signoff-3`, `signoff-4`, `signoff-5`, `top-memory-clock-1` and `signoff-6`):
 
 - The partition's SRAM clocks hang on the root net of the clock gates' tree, one buffer below the port, through a buffer half way along a path clear of the macro columns, so that most SRAMs are clocked ahead of the registers that launch their write data. The five SRAMs more than 75 um from that net (level 3, level 4 bank b and both masks) hang instead on one buffer of their own on the clock port's net, in the channel between the mask column and the east column, each through a feed buffer beside its pin. The clear-path test closes the gaps between abutting macros.
 - The partition's tree builder inserts no dummy loads, and a chain's last flop more than 25 um from its `scan_out` pin drives the wire through a buffer beside it.
 - Hold repair aims 10 ps above zero instead of 20 at both levels, with 15 ps more hold uncertainty on the memory clock pins in the flow's constraints, where sign-off reads less hold than the flow's estimate.
 - The partition's chains run by clock branch: two on the free-running tree and two on the gated tree, each of these starting on the free-running flop nearest its scan input. Scan hops over 25 um get a buffer, and the floorplan check follows chains through buffers.
+- The top's memory clock pins hang on buffers fed two tree levels above the nearest register leaf buffer, no longer at the leaf level, where the register files' write clocks came 53.7 ps after the registers that launch their inputs at FF. The top's hold buffers into memories fell from 594 to 114 (run records `top-memory-clock-1`, `signoff-6`).
 - The top repairs hold only once its clock tree is built, no longer on ideal clocks at placement, and balances its tree on the partition's registers' mean clock latency, which the partition writes beside its views.
 - Slew after global route is repaired to 10% below the limit in the partition, and the top's repairs from global routing on split every net at 32 loads.
 - The top's ECO makes its last threshold swaps on a fresh copy of the routed database, and leaves registers out of them. It runs the global router once before its repairs, without which the resizer stopped with signal 11 on this release's database.
 - The FF timing views of both levels are written from copies of the cell libraries whose input capacitance ranges end at their lower value, so that their clock-to-output arcs carry the early arrivals that hold needs; the installed `write_timing_model` fills each arc from the late analysis, which at FF read the partition's outputs 11 to 17 ps late (run record `signoff-4`). The SS and TT views keep the late arcs (integration notes, What the views rest on).
 - The top's flow times the partitions on copies of their views with a 60 ps max_transition on every data input, since a view's input checks assume an ideal transition and a hold buffer at the pin slows with it (run record `signoff-4`).
 - The flat timing check reads hold at SS and TT as well as at FF.
-- The release 1.1 targets are goals in both sign-off configurations, and the targets check counts hold buffers.
+- The release 1.1 targets are goals in both sign-off configurations, and the targets check counts hold buffers. `make hold-classes` classes the hold buffers of a stage database by cause.
 - CI runs the function checks first and alone, on every core, so that a loaded machine cannot turn a mutant proof into a survivor.
 
 ### Size
 
-The requirements estimated about 22,000 placed cells per partition and 12,000 at the top, about 100,000 for the block. The partition holds every function of the plan in 7,424 logic cells (9,004 placed in release 1.1 with 648 hold buffers; 12,407 in release 1.0 with 3,930), and the top places 25,915 (27,014 in 1.0), so we correct the planned size to about 8,000 logic cells per partition and 22,000 at the top rather than pad the design. The top is larger than estimated because the drop counters keep an 8-bit low count for each of the 256 interfaces and a quarter of its synthesized cells are buffers (plan, Size). The limits' `cells` setting is a ceiling on the synthesized cells, which both levels meet.
+The requirements estimated about 22,000 placed cells per partition and 12,000 at the top, about 100,000 for the block. The partition holds every function of the plan in 7,424 logic cells (9,004 placed in release 1.1 with 648 hold buffers; 12,407 in release 1.0 with 3,930), and the top places 25,508 (27,014 in 1.0), so we correct the planned size to about 8,000 logic cells per partition and 22,000 at the top rather than pad the design. The top is larger than estimated because the drop counters keep an 8-bit low count for each of the 256 interfaces and a quarter of its synthesized cells are buffers (plan, Size). The limits' `cells` setting is a ceiling on the synthesized cells, which both levels meet.
 
 ### Closed
 
@@ -76,9 +77,10 @@ The specification, the protocol models, the RTL of both levels with its testbenc
 
 - The partition's SS and TT timing views carry the late clock-to-output arcs, since the installed `write_timing_model` writes one table an arc, so hold read through them at a path leaving a partition is optimistic; only the FF views carry the early arcs. The top's sign-off reads hold at SS and TT on those views, and the own flat timing check reads those paths at every corner in its stead (integration notes, What the views rest on).
 - The top's flow keeps the transition at the partitions' data pins within 60 ps through copies of their views; the hand-off views carry no such limit, and a parent other than this top must keep it too (integration notes, Known limits).
-- The partition's hold slack at FF is +0.5 ps (flat timing's worst too) and the top's +2.6 ps; the partition's port register skew is 41.2 ps against the limit of 50.
+- The partition's hold slack at FF is +0.5 ps (flat timing's worst too) and the top's +2.8 ps; the partition's port register skew is 41.2 ps against the limit of 50.
+- The top's 1,730 hold buffers lie 755 behind input ports, whose port budgets put the minimum input delay at 0 at the registers' mean clock, 721 on scan hops only and 114 in front of memories (run record `signoff-6`, `make hold-classes`); neither the input budgets nor the scan hops were changed in release 1.1.
 - The forced commit that a flood from one /8 at line rate can still cause (design review, S1). Setting `WAIT` to 0 avoids it at the cost of a stalled update stream for as long as the flood lasts (integration notes, Known limits).
-- The top's setup slack at SS is +10.3 ps. The ECO stage routes every wire again (-12.2 ps routed in this run), and 18 threshold swaps close the rest, so a later change to the top may need more than one ECO round.
+- The top's setup slack at SS is +11.6 ps. The ECO stage routes every wire again (-15.0 ps routed in this run), and 21 threshold swaps close the rest, so a later change to the top may need more than one ECO round.
 
 ## Layout of the repository
 
@@ -110,7 +112,8 @@ The project needs the machine's `signoff` command (sign-off is only what `signof
 | `make route-top`, `eco-top`, `final-top`, `views-top` | the top's clock tree and routing, its ECO on the routed database, GDS, and hand-off views |
 | `make ci-place` | placement with the checks for unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
 | `make picture-top` | redraws the layout picture of the routed top |
+| `make hold-classes` | hold buffers of a stage database by cause (`HOLD_ODB=`, default the routed top) |
 
-Stages run again only when the content of their inputs changes. `make signoff` takes about 2 h 14 min at the pinned thread counts (8 for the partition, 6 for the top), run `signoff-5`.
+Stages run again only when the content of their inputs changes. `make signoff` takes about 2 h 7 min at the pinned thread counts (8 for the partition, 6 for the top), run `signoff-6`.
 
 The test command is `make test`; `.ci/run` installs what it needs and calls it.
