@@ -120,7 +120,7 @@ other, into register D pins            50           56           62           57
 in all                                 1,913        2,065        2,136        648
 =====================================  ===========  ===========  ===========  =============
 
-The top's final database holds 2,136 hold buffers in 2,077 chains. The input port class rests on the port budgets' minimum input delay of 0 at the mean register clock, as in release 1.0. Into a memory, 594 buffers in 573 chains lie in front of the top memories' 364 timed inputs (78 on each drop counter register file, 52 on the update queue), since a chain counts there when a memory pin is among its ends through logic. At FF on the sign-off extraction the first drop counter register file's write clock arrives 53.7 ps after the register that launches its ``wdata_in[41]`` (337.9 against 284.2 ps), since its clock buffer hangs beside the pin on the same net as the registers' leaf buffers, 54.8 ps of delay against the leaf's 40.1 ps; with the memories' flat 55 ps hold and the flow's extra uncertainty, almost every input takes a buffer. Setup at SS into those memories is at least +175.5 ps and from their read data at least +118.1 ps (register files) and +501.6 ps (queue), so the top's memory clocks can move earlier, as the partition's did; this release does not move them.
+The top's final database holds 2,136 hold buffers in 2,077 chains. The input port class rests on the port budgets' minimum input delay of 0 at the mean register clock, as in release 1.0. Into a memory, 594 buffers in 573 chains lie in front of the top memories' 364 timed inputs (78 on each drop counter register file, 52 on the update queue), since a chain counts there when a memory pin is among its ends through logic. At FF on the sign-off extraction the first drop counter register file's write clock arrives 53.7 ps after the register that launches its ``wdata_in[41]`` (337.9 against 284.2 ps), since its clock buffer hangs beside the pin on the same net as the registers' leaf buffers, 54.8 ps of delay against the leaf's 40.1 ps; with the memories' flat 55 ps hold and the flow's extra uncertainty, almost every input takes a buffer. Setup at SS into those memories is at least +175.5 ps and from their read data at least +118.1 ps (register files) and +501.6 ps (queue), so the top's memory clocks can move earlier, as the partition's did; this run does not move them, and run records top-memory-clock-1 and signoff-6 do.
 
 Not checked
 -----------
