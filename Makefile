@@ -22,6 +22,7 @@ help:
 	@echo "make check-floorplan-top  placed top against its floorplan and scan targets"
 	@echo "make picture-top   redraws the routed top's layout picture"
 	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
+	@echo "make bench-if128   the zeroing test on a copy of the RTL with IF_COUNT 128"
 	@echo "make hold-classes  hold buffers of a stage database by cause (HOLD_ODB=..., default the routed top)"
 	@echo "make handoff       every hand-off view of both levels in build/handoff, SDC for each mode"
 

@@ -72,7 +72,8 @@
       "+test=counters +seed=8",
       "+test=errors +seed=9",
       "+test=commits +seed=10",
-      "+test=cases +seed=11"
+      "+test=cases +seed=11",
+      "+test=zeroing +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,6 +33,7 @@ module urpf_drop_counter
 
     logic [ROW_BITS-1:0]  pointer_q;
     logic                 zeroing_q;
+    logic                 zeroing;       // pointer or zero writes still running
     logic                 read_stage_hit;
     logic                 write_stage_hit;
     logic                 ring_slot;
@@ -66,10 +67,13 @@ module urpf_drop_counter
     // being written from the sum register instead of reading the regfile,
     // which would return a stale row or meet the write of that row, a case
     // the regfile leaves undefined. Such a read leaves the slot to the flusher.
+    // The zero writes of the last two rows land two edges after the pointer
+    // ends, and a ring read answers error until then rather than meet them.
+    assign zeroing = zeroing_q | sum_zero_q | write_zero_q;
     assign drop_row = drop_iif[ROW_BITS-1:0];
     assign write_stage_hit = write_flush_q & (write_row_q == read_row[ROW_BITS-1:0]);
     assign read_stage_hit = sum_flush_q & (sum_row_q == read_row[ROW_BITS-1:0]);
-    assign ring_slot = read_request & ~zeroing_q & ~read_stage_hit & ~write_stage_hit;
+    assign ring_slot = read_request & ~zeroing & ~read_stage_hit & ~write_stage_hit;
     assign flush_slot = ~zeroing_q & ~ring_slot;
     assign slot_row = ring_slot ? read_row[ROW_BITS-1:0] : pointer_q;
 
@@ -97,7 +101,7 @@ module urpf_drop_counter
             write_flush_q <= sum_flush_q;
             write_zero_q <= sum_zero_q;
             write_read_q <= sum_read_q;
-            read_late_q <= read_request & read_stage_hit & ~zeroing_q;
+            read_late_q <= read_request & read_stage_hit & ~zeroing;
         end
     end
 
@@ -181,8 +185,8 @@ module urpf_drop_counter
     end
 
     // RING READ RESULT
-    assign read_done = write_read_q | read_late_q | (read_request & (zeroing_q | write_stage_hit));
-    assign read_error = read_request & zeroing_q;
+    assign read_done = write_read_q | read_late_q | (read_request & (zeroing | write_stage_hit));
+    assign read_error = read_request & zeroing;
     assign read_count = sum_q;
 
 endmodule

@@ -23,6 +23,7 @@ STEPS = [
                             f"-j {FUNCTION_CORES} --out build/ci/so_lookup"], "function", None),
     ("top function", [f"signoff run signoff/urpf_top.toml --only lock,design,bench,coverage,mutants "
                       f"-j {FUNCTION_CORES} --out build/ci/so_top"], "function", None),
+    ("top zeroing with 128 interfaces", ["make bench-if128"], "function", None),
     ("partition placement", ["make place", "make ci-place"], "partition", None),
     ("partition floorplan targets", ["make check-floorplan"], "partition", None),
     ("partition early", ["make early-lookup"], "partition", None),

@@ -131,6 +131,7 @@ module urpf_tb;
       "errors": model.test_errors();
       "cases": model.test_cases();
       "commits": model.test_commits();
+      "zeroing": model.test_zeroing();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
 

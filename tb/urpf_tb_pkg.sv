@@ -185,6 +185,7 @@ package urpf_tb_pkg;
     int request_rate [4];
     int request_profile [4];
     int drop_row [4];
+    int port_rows = 64;  // counter rows of a port, IF_COUNT / 4
     int avoid_root = -1;
     int avoid_second = -1;
 
@@ -398,6 +399,7 @@ package urpf_tb_pkg;
       if (address >= REG_COMMITS && address <= REG_LEVEL) return ADDRESS_RO;
       if (address >= REG_FOREIGN && address <= REG_FORCED + 16'd3) return ADDRESS_RO;
       if (address >= REG_DROP && address < REG_DROP + 16'd512) begin
+        if (int'(address[6:1]) >= port_rows) return ADDRESS_UNKNOWN;
         if (address[0]) return ADDRESS_DROP_HI;
         return ADDRESS_DROP_LO;
       end
@@ -469,7 +471,7 @@ package urpf_tb_pkg;
     endfunction
 
     function bit is_foreign(int port, logic [7:0] interface_id);
-      return interface_id[7:6] != 2'(port);
+      return int'(interface_id) / port_rows != port;
     endfunction
 
     function void accept_transaction(int tag);
@@ -615,9 +617,9 @@ package urpf_tb_pkg;
           3'd3: foreign_count[port]++;
           3'd4: begin
             entry_count[port]++;
-            drop_count[port][interface_id[5:0]]++;
+            drop_count[port][int'(interface_id) % port_rows]++;
           end
-          default: drop_count[port][interface_id[5:0]]++;
+          default: drop_count[port][int'(interface_id) % port_rows]++;
         endcase
       end else if (verdict[23:21] == 3'd5) begin
         forced_count[port]++;
@@ -783,11 +785,11 @@ package urpf_tb_pkg;
         PROFILE_DROP_FIXED: begin
           source[31:24] = 8'(root_empty);
           mode = 2'd0;
-          interface_id = 8'(64 * port + drop_row[port]);
+          interface_id = 8'(port_rows * port + drop_row[port]);
         end
         PROFILE_DROP_ROTATE: begin
           source[31:24] = 8'(root_empty);
-          interface_id = 8'(64 * port + (core_cycle % 64));
+          interface_id = 8'(port_rows * port + (core_cycle % port_rows));
         end
         PROFILE_BOUNDARY: begin
           case (random_below(4))
@@ -2411,6 +2413,139 @@ package urpf_tb_pkg;
       check_drop(0, row);
       check_drop(1, 17);
       check_drop(3, 40);
+      check_counts();
+    endtask
+
+    // ZEROING AFTER A CORE RESET
+    int zeroing_base = -35;  // command offset from rst_n rising, less the core cycles of lead, plus delay
+    int zeroing_measured = 0;
+
+    // DROP_HI of row 32 answers good with 64 rows a port and error with 32
+    task probe_port_rows();
+      int status;
+      logic [31:0] value;
+      ring_strict = 1'b0;
+      ring_access(1'b0, drop_address(0, 32) + 16'd1, 32'd0, status, value);
+      ring_strict = 1'b1;
+      if (status == STATUS_GOOD) port_rows = 64;
+      else if (status == STATUS_ERROR) port_rows = 32;
+      else fail($sformatf("DROP_HI of port 0 row 32 answered status %0d", status));
+      $display("zeroing: %0d counter rows a port", port_rows);
+    endtask
+
+    // counts on every row of port 2, a core reset placed on the ring clock, then a read of one row whose
+    // command leaves lead ring cycles after the edge that the reset was placed on
+    task zeroing_read(int row, int lead, int delay, output int offset, output string answer);
+      int sync_cycle;
+      int ticket;
+      int start;
+      int status;
+      int high_status;
+      logic [31:0] low;
+      logic [31:0] high;
+      longint unsigned later;
+
+      // drops on every interface of port 2
+      set_enable(4'hf);
+      request_profile[2] = PROFILE_DROP_ROTATE;
+      request_rate[2] = 100;
+      wait_cycles(2 * port_rows);
+      request_rate[2] = 0;
+      wait_cycles(LATENCY + port_rows + 20);
+      for (int item = 0; item < port_rows; item++) begin
+        if (drop_count[2][item] == 0) fail($sformatf("bench dropped nothing on port 2 row %0d", item));
+      end
+      check_drop(2, row);
+
+      // core reset, then the read
+      @(ring_tick);
+      sync_cycle = ring_cycle;
+      wait_cycles(delay);
+      core_reset(RESET_CYCLES);
+      while (ring_cycle < sync_cycle + lead - 1) @(ring_tick);
+      if (ring_cycle != sync_cycle + lead - 1 || ring_tx_queue.size() > 0) fail("zeroing read missed its ring cycle");
+      ticket = ring_sequence_pushed;
+      core_read(drop_address(2, row), status, low, start);
+      offset = command_core_cycle[ticket % RESPONSE_DEPTH] - rst_rise_cycle;
+      answer = status == STATUS_GOOD ? "0" : "e";
+
+      // this close to rst_n rising the ring side may still see the core in reset and start nothing
+      if (response_status[ticket % RESPONSE_DEPTH] == STATUS_ERROR && command_time[ticket % RESPONSE_DEPTH] <= rst_rise_ns + RESET_MARGIN_NS) begin
+        answer = "r";
+      end else if (response_status[ticket % RESPONSE_DEPTH] != STATUS_PENDING) begin
+        fail($sformatf("first read of port 2 row %0d at r + %0d answered status %0d", row, offset, response_status[ticket % RESPONSE_DEPTH]));
+      end
+      high = 32'd0;
+      if (status == STATUS_GOOD) begin
+        ring_access(1'b0, drop_address(2, row) + 16'd1, 32'd0, high_status, high);
+        if (high_status != STATUS_GOOD) fail($sformatf("DROP_HI answered status %0d", high_status));
+        if ({high, low} != 64'd0) begin
+          fail($sformatf("drop count of port 2 row %0d, command at r + %0d, read good with %08h_%08h during zeroing", row, offset, high, low));
+        end
+      end else if (status != STATUS_ERROR) begin
+        fail($sformatf("drop count of port 2 row %0d, command at r + %0d, answered status %0d", row, offset, status));
+      end
+
+      // no drop follows, so the row reads zero from then on
+      wait_cycles(300);
+      read_drop(2, row, later, start);
+      if (status == STATUS_GOOD && later < {high, low}) begin
+        fail($sformatf("drop count of port 2 row %0d went back from %0d to %0d", row, {high, low}, later));
+      end
+      if (later != 64'd0) fail($sformatf("drop count of port 2 row %0d reads %0d after zeroing", row, later));
+    endtask
+
+    // The read's command in every core cycle around the end of the zeroing. Its core access reaches the
+    // counters about eleven cycles after the command, so this window places the access from a few rows
+    // before the pointer's end to a few cycles after the last zero write.
+    task zeroing_sweep(int row);
+      int ring_cycles;
+      int first;
+      int last;
+      string answer [128];
+      string answers;
+      bit error_seen;
+      ring_cycles = int'(2.0 * ring_half_ns / period_ns);
+      first = port_rows - 18;
+      last = port_rows - 2;
+      for (int offset = 0; offset < 128; offset++) answer[offset] = "";
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int target = first; target <= last; target++) begin
+          int lead;
+          int delay;
+          int offset;
+          string letter;
+          if (answer[target] != "") continue;
+          lead = (target - zeroing_base + ring_cycles - 1) / ring_cycles;
+          delay = ring_cycles * lead - (target - zeroing_base);
+          zeroing_read(row, lead, delay, offset, letter);
+
+          // a ring clock that drifts against clk moves the offset by one now and then, so follow
+          // only a change that two reads in a row agree on
+          if (offset - ring_cycles * lead + delay == zeroing_measured) zeroing_base = zeroing_measured;
+          zeroing_measured = offset - ring_cycles * lead + delay;
+          if (offset >= 0 && offset < 128) answer[offset] = letter;
+        end
+      end
+      answers = "";
+      error_seen = 1'b0;
+      for (int offset = first; offset <= last; offset++) begin
+        if (answer[offset] == "") fail($sformatf("no read of port 2 row %0d left at r + %0d", row, offset));
+        if (answer[offset] == "e") error_seen = 1'b1;
+        answers = {answers, answer[offset]};
+      end
+      if (!error_seen || answer[last] != "0") fail($sformatf("reads of port 2 row %0d do not span the end of the zeroing", row));
+      $display("zeroing: port 2 row %0d, commands at r + %0d to r + %0d, answers %s (r core in reset, e error, 0 good with zero)", row, first, last, answers);
+    endtask
+
+    task test_zeroing();
+      boot();
+      load_table();
+      set_traffic(0, PROFILE_MIXED);
+      probe_port_rows();
+
+      note("a counter read in each cycle around the end of the zeroing");
+      for (int step = 0; step < 4; step++) zeroing_sweep(port_rows - 1 - step);
       check_counts();
     endtask
 
