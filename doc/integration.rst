@@ -87,7 +87,7 @@ Checklist
 Clocks and resets
 -----------------
 
-``clk`` clocks every lookup, update and counter register, and ``ring_clk`` only the ring slave. With *r* the first cycle in which ``rst_n`` is high after a reset, requests before cycle *r* + 4 are ignored and get no verdict, and ``upd_ready`` is low up to cycle *r* + 4. Flits in the first 2 ring cycles after ``ring_rst_n`` rises are dropped.
+``clk`` clocks every lookup, update and counter register, and ``ring_clk`` only the ring slave. With *r* the first cycle in which ``rst_n`` is high after a reset, requests before cycle *r* + 4 are ignored and get no verdict, and ``upd_ready`` is low from the third cycle of a reset up to cycle *r* + 4. Flits in the first 2 ring cycles after ``ring_rst_n`` rises are dropped.
 
 Both clocks must run through either reset, because each reset reaches the other domain through a synchronizer. A core reset leaves the tables as they were, and a commit cut by it can be left partly applied, so software must reload the tables before it sets the lookup enables. Until then every request passes with reason 1 (lookups disabled).
 
@@ -340,17 +340,17 @@ A core reset puts every core register to its reset value. A ring reset changes n
      - Count foreign-interface drops, malformed-entry drops and requests passed as not checked, 32 bits, wrapping.
    * - DROP_LO (each port and interface)
      - 0
-     - Every drop counter is zero. The 64 rows of each port are zeroed in the 64 cycles after the core reset ends inside the block (two cycles after ``rst_n`` rises), and a read in that time answers with status error.
+     - Every drop counter is zero. The ``IF_COUNT``/4 rows of each port (64 in this release) are zeroed one a cycle after the core reset ends inside the block (two cycles after ``rst_n`` rises), and the last zero write lands two cycles after the last row's turn, ``IF_COUNT``/4 + 2 cycles (66) after the reset ends. A ring read whose access reaches a counter in that time answers pending, and error on the read that collects it.
    * - DROP_HI
      - 0
-     - Returns the upper half of the last DROP_LO read. A ring reset clears it, and a core reset leaves it.
+     - Returns the upper half of the last DROP_LO read answered good. A ring reset clears it, and a core reset leaves it.
 
 Known limits
 ------------
 
-- Forced commits (the design review, S1). A port that presents checked requests in every cycle, all of which use one table macro but never the row that a commit changes, keeps that row from being written. A flood from one /8 with a request in every cycle, while another level-0 row changes, does this. ``WAIT`` cycles after the commit has passed the last table stage, one request of that port gives up its table reads for the write, passes with reason 5 (not checked) and is counted in FORCED. At the reset value of 1,024 that is about 950,000 requests a second on a flooded port while updates flow.
+- Forced commits (the design review, S1). A port that presents checked requests in every cycle, all of which use one table macro but never the row that a commit changes, keeps that row from being written. A flood from one /8 with a request in every cycle, while another level-0 row changes, does this. ``WAIT`` cycles after the commit has passed the last table stage, one request of that port gives up its table reads for the write, passes with reason 5 (not checked) and is counted in FORCED. Two forced requests of a port are at least ``WAIT`` + 20 cycles apart, so at the reset value of 1,024 that is at most 958,000 requests a second on a flooded port while updates flow.
 
-  Setting ``WAIT`` to 0 avoids it, and no request is then ever passed unchecked. The cost falls on the update stream. The committed transaction still answers every lookup from its staging rows, but the engine holds the next transaction until every row is written, that is for as long as the flood lasts, with no bound. The queue takes about 2,048 more words, and then ``upd_ready`` stays low until the flood ends. A nonzero ``WAIT`` (at most 65,535) bounds the time from each commit to the next transaction to about ``WAIT`` + 30 cycles instead, at the cost of at most one unchecked request per port and transaction, about 15,000 a second on a flooded port at 65,535. These bounds are derived from the RTL's wait rule and pipeline depth, not measured.
+  Setting ``WAIT`` to 0 avoids it, and no request is then ever passed unchecked. The cost falls on the update stream. The committed transaction still answers every lookup from its staging rows, but the engine holds the next transaction until every row is written, that is for as long as the flood lasts, with no bound. The queue takes at most 2,052 more words (2,048 in the macro and two in each buffer), and then ``upd_ready`` stays low until the flood ends. A nonzero ``WAIT`` (at most 65,535) instead starts the next transaction at most ``WAIT`` + 27 cycles after the first request that sees each commit, and a two-word transaction then commits at most ``WAIT`` + 30 cycles after it. The cost is at most one unchecked request per port and transaction, at most 15,300 a second on a flooded port at 65,535. These bounds are derived from the RTL's wait rule and pipeline depth, not measured.
 - A ring access within 20 ns of an edge of ``rst_n`` may be answered either as in reset (status error) or as out of it, because the ring side sees the core reset through two ``clk`` stages and a two-stage ``ring_clk`` synchronizer. A read whose core access is cut by a core reset returns either the right value with status good or status error, never a wrong value with good.
 - The partition's timing views model each data input by scalar setup and hold checks found with an ideal transition at the pin, while the first cell inside (often a hold buffer) slows as the transition grows: a 372 ps transition cost one path 132 ps of setup that the view did not show (run record ``signoff-4``). The top's flow holds every partition data pin within 60 ps through copies of the views with that max_transition, and at sign-off's extraction the pins see at most 58.6 ps (run ``signoff-5``). The hand-off views carry no such limit, and a parent must keep the transition at those pins as low.
 - The partition's ``clk`` pin is 28.0 fF in its SS view (13.3 fF in run ``signoff-2``), since five SRAMs are fed from the clock port's net through a buffer about 160 um from the pin.

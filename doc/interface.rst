@@ -8,29 +8,29 @@ Cycles are counted on ``clk``. Cycle *c* is the period that begins with rising e
 Ports
 -----
 
-=================  =====  ===  =========  ==============================================
-port               width  dir  clock      function
-=================  =====  ===  =========  ==============================================
-``clk``            1      in   --         core clock, 1.0 GHz
-``rst_n``          1      in   clk        core reset, active low, synchronous
-``req0_valid``     1      in   clk        request valid, port 0 (likewise ``req1`` to ``req3``)
-``req0_data``      64     in   clk        request word, port 0
-``vrd0_valid``     1      out  clk        verdict valid, port 0 (likewise ``vrd1`` to ``vrd3``)
-``vrd0_data``      24     out  clk        verdict word, port 0
-``upd_valid``      1      in   clk        update beat valid
-``upd_data``       64     in   clk        update beat
-``upd_ready``      1      out  clk        update beat accepted when high with ``upd_valid``
-``ring_clk``       1      in   --         ring clock, 200 MHz, asynchronous to ``clk``
-``ring_rst_n``     1      in   ring_clk   ring reset, active low, synchronous
-``ring_id``        8      in   --         this block's node number, a strap
-``ring_in_valid``  1      in   ring_clk   flit valid from the ring
-``ring_in_data``   34     in   ring_clk   flit from the ring
-``ring_out_valid`` 1      out  ring_clk   flit valid to the ring
-``ring_out_data``  34     out  ring_clk   flit to the ring
-``scan_en``        1      in   --         scan shift enable, low in functional mode
-``scan_in``        24     in   --         scan chain inputs
-``scan_out``       24     out  --         scan chain outputs
-=================  =====  ===  =========  ==============================================
+==================  =====  ===  =========  ==============================================
+port                width  dir  clock      function
+==================  =====  ===  =========  ==============================================
+``clk``             1      in   --         core clock, 1.0 GHz
+``rst_n``           1      in   clk        core reset, active low, synchronous
+``req0_valid``      1      in   clk        request valid, port 0 (likewise ``req1`` to ``req3``)
+``req0_data``       64     in   clk        request word, port 0
+``vrd0_valid``      1      out  clk        verdict valid, port 0 (likewise ``vrd1`` to ``vrd3``)
+``vrd0_data``       24     out  clk        verdict word, port 0
+``upd_valid``       1      in   clk        update beat valid
+``upd_data``        64     in   clk        update beat
+``upd_ready``       1      out  clk        update beat accepted when high with ``upd_valid``
+``ring_clk``        1      in   --         ring clock, 200 MHz, asynchronous to ``clk``
+``ring_rst_n``      1      in   ring_clk   ring reset, active low, synchronous
+``ring_id``         8      in   --         this block's node number, a strap
+``ring_in_valid``   1      in   ring_clk   flit valid from the ring
+``ring_in_data``    34     in   ring_clk   flit from the ring
+``ring_out_valid``  1      out  ring_clk   flit valid to the ring
+``ring_out_data``   34     out  ring_clk   flit to the ring
+``scan_en``         1      in   --         scan shift enable, low in functional mode
+``scan_in``         24     in   --         scan chain inputs
+``scan_out``        24     out  --         scan chain outputs
+==================  =====  ===  =========  ==============================================
 
 Every output comes from a register. Every input is registered before it reaches logic, except ``ring_in_valid``, ``ring_in_data`` and ``ring_rst_n``, whose response logic lies ahead of the single ring register so that a flit passes in exactly one ring cycle. ``ring_id`` must be static while ``ring_rst_n`` is high.
 
@@ -68,22 +68,22 @@ Verdict rules
 
 The rules are applied in this order, and the first that applies gives the verdict:
 
-=====  ===============================================  ====  ======  =====================
-order  condition                                        drop  reason  event
-=====  ===============================================  ====  ======  =====================
-1      the port's lookup enable is clear                0     1       --
-2      ``mode`` is 3 (off)                              0     0       --
-3      ``iif`` is foreign to the port                   1     3       foreign error
-4      the request lost its table reads to a forced     0     5       forced commit
+=====  =================================================  ====  ======  =====================
+order  condition                                          drop  reason  event
+=====  =================================================  ====  ======  =====================
+1      the port's lookup enable is clear                  0     1       --
+2      ``mode`` is 3 (off)                                0     0       --
+3      ``iif`` is foreign to the port                     1     3       foreign error
+4      the request lost its table reads to a forced       0     5       forced commit
        commit (see Updates)
-5      the walk ends on an empty entry                  1     0       drop count
-6      the walk meets a malformed entry                 1     4       entry error, drop count
-7      loose, and the walk ends on a leaf               0     3       --
-8      strict, leaf, ``iif`` bit set in ECMP mask        0     2       --
-9      strict, leaf, ``iif`` bit clear in ECMP mask      1     1       drop count
-10     feasible, leaf, ``iif`` bit set in feasible mask  0     4       --
-11     feasible, leaf, ``iif`` bit clear                 1     2       drop count
-=====  ===============================================  ====  ======  =====================
+5      the walk ends on an empty entry                    1     0       drop count
+6      the walk meets a malformed entry                   1     4       entry error, drop count
+7      loose, and the walk ends on a leaf                 0     3       --
+8      strict, leaf, ``iif`` bit set in ECMP mask         0     2       --
+9      strict, leaf, ``iif`` bit clear in ECMP mask       1     1       drop count
+10     feasible, leaf, ``iif`` bit set in feasible mask   0     4       --
+11     feasible, leaf, ``iif`` bit clear                  1     2       drop count
+=====  =================================================  ====  ======  =====================
 
 Reason codes therefore read, for a pass: 0 off, 1 lookups disabled, 2 strict match, 3 loose match, 4 feasible match, 5 not checked. For a drop: 0 no route, 1 strict mismatch, 2 feasible mismatch, 3 foreign interface, 4 malformed entry. Codes 6 and 7, and drop codes 5 to 7, are never produced.
 
@@ -145,30 +145,30 @@ code  error
 
 When one word breaks several rules, the lowest code is counted. Error 4 is found at the header or ``last`` word that ends the short or long row.
 
-Every lookup sees one whole table version: a request sees either every row of a transaction or none of it. The version that a request sees is fixed when it enters its partition, two cycles after it is on the port, and requests on one port see versions in order. A transaction is visible to every request of port P that is on the port in cycle *t* + 1 or later, where *t* is the cycle in which that partition received the commit. That cycle is not visible at the ports, so the testbench accepts any switch point that is the same for all requests of a port. The four ports switch within a few cycles of each other.
+Every lookup sees one whole table version: a request sees either every row of a transaction or none of it. The version that a request sees is fixed when it enters its partition, two cycles after it is on the port, and requests on one port see versions in order. A transaction is visible to every request of port P that is on the port in cycle *t* + 1 or later, where *t* is the cycle in which that partition received the commit. That cycle is not visible at the ports, so the testbench accepts any switch point that is the same for all requests of a port. All four ports switch at the same cycle. If the update queue is empty and the previous transaction fully written when a transaction's first word is taken, every request on the port 9 or more cycles after its last word is taken sees that transaction.
 
 Commits and forced commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A commit takes effect at once. Its rows are held in staging registers, which answer every later lookup of those rows, until each row has been written into its macro in a cycle in which no lookup needs that macro, or in which the lookup reads that very row. When a row is still unwritten ``WAIT`` cycles (1,024 after reset, 0 for no limit) after the commit has passed the last table stage, 12 cycles after it entered, the next request to enter the partition gives up its table reads, and the unwritten rows are written in its place. ``WAIT`` is compared in every cycle, so a new value also applies to a commit that is already waiting. If that request is checked, it passes with reason 5 (not checked) and the port's forced-commit count rises by one. If it is unchecked, it gets its usual verdict and nothing is counted. The next transaction starts only when every row of the current one is written in all four partitions.
+A commit takes effect at once. Its rows are held in staging registers, which answer every later lookup of those rows, until each row has been written into its macro in a cycle in which no lookup needs that macro, or in which the lookup reads that very row. When a row is still unwritten ``WAIT`` cycles (1,024 after reset, 0 for no limit) after the commit has passed the last table stage, the request in the next slot to enter the partition gives up its table reads, and the unwritten rows are written in its place. The forced request is the one on the port ``WAIT`` + 11 cycles after the first request that sees the commit. ``WAIT`` is compared in every cycle, so a new value also applies to a commit that is already waiting. If that request is checked, it passes with reason 5 (not checked) and the port's forced-commit count rises by one. If it is unchecked, it gets its usual verdict and event, and FORCED does not rise. The next transaction starts only when every row of the current one is written in all four partitions.
 
 Reset
 -----
 
 ``rst_n`` resets the core clock domain and ``ring_rst_n`` the ring domain. Each can be asserted alone or with the other, in any cycle.
 
-Let cycle *r* be the first cycle in which ``rst_n`` is high after a reset. Requests on the ports in cycles up to *r* + 3 are ignored and get no verdict. A request in cycle *r* + 4 or later is looked up. ``upd_ready`` is low in every cycle up to *r* + 4, and beats are taken from cycle *r* + 5 at the earliest. Verdicts of requests taken before the reset are not produced once ``rst_n`` is low, except that ``vrdP_valid`` may still be high in the first 2 cycles of the reset for requests that were already in the output registers.
+Let cycle *r* be the first cycle in which ``rst_n`` is high after a reset. Requests on the ports in cycles up to *r* + 3 are ignored and get no verdict. A request in cycle *r* + 4 or later is looked up. ``upd_ready`` is low from the third cycle of a reset up to *r* + 4 and high from *r* + 5. Beats taken in the first two cycles of a reset are discarded with the queue. Verdicts of requests taken before the reset are not produced once ``rst_n`` is low, except that ``vrdP_valid`` may still be high in the first 2 cycles of the reset for requests that were already in the output registers.
 
-A core reset clears the lookup enables (every request then passes with reason 1), sets ``WAIT`` to 1,024, empties the update queue, discards staged rows and the transaction in progress, and zeroes every drop counter and every count register (COMMITS, DISCARDS, ERROR, FOREIGN, ENTRY, FORCED). Table contents are not cleared, and a commit whose rows were being written can be left partly applied: software reloads the tables after every core reset before it sets the enables. The drop counters are zeroed in the 64 cycles after the reset ends, and a ring read of a drop counter in that time is answered with status error.
+A core reset clears the lookup enables (every request then passes with reason 1), sets ``WAIT`` to 1,024, empties the update queue, discards staged rows and the transaction in progress, and zeroes every drop counter and every count register (COMMITS, DISCARDS, ERROR, FOREIGN, ENTRY, FORCED). Table contents are not cleared, and a commit whose rows were being written can be left partly applied: software reloads the tables after every core reset before it sets the enables. The drop counters are zeroed in the ``IF_COUNT``/4 + 2 cycles from cycle *r* + 2, in which the reset ends inside the block (cycles *r* + 2 to *r* + 67 in this release), and a ring read whose access reaches a counter in that time answers ``pending``, and ``error`` on the read that collects it.
 
-A ring reset clears the ring slave. Flits that arrive while ``ring_rst_n`` is low, and in the first 2 ring cycles after it rises, are dropped, and ``ring_out_valid`` is low one ring cycle later for that time. It does not disturb lookups, updates or counting.
+A ring reset clears the ring slave. Flits that arrive while ``ring_rst_n`` is low, and in the first 2 ring cycles after it rises, are dropped, and ``ring_out_valid`` is low one ring cycle later for that time. A posted write whose data flit arrives before ``ring_rst_n`` falls takes effect, and one whose data flit arrives later is lost. A ring reset does not disturb lookups, updates or counting.
 
 Minimum reset lengths: ``rst_n`` low for at least 32 ``clk`` cycles, ``ring_rst_n`` low for at least 8 ``ring_clk`` cycles. The derivation is in the plan (Clocks, resets and modes).
 
 Register ring
 -------------
 
-The ring carries one 34-bit flit per ``ring_clk`` cycle, with no flow control. Every flit that enters on ``ring_in`` leaves on ``ring_out`` exactly one ring cycle later, changed only when it belongs to a request for this node.
+The ring carries one 34-bit flit per ``ring_clk`` cycle, with no flow control. Every flit that enters on ``ring_in`` leaves on ``ring_out`` exactly one ring cycle later, changed only when it belongs to a request for this node. One master accesses the block.
 
 Flit format:
 
@@ -204,6 +204,7 @@ address        name      access  reset      content
 0x0018 + P     FORCED    RO      0          port P's requests passed as not checked
 0x0200 + ...   DROP_LO   RO      0          drop count, bits 31:0; address 0x200 + 128 P + 2 R
 0x0201 + ...   DROP_HI   RO      0          drop count, bits 63:32, of the last DROP_LO read
+                                            answered good
 =============  ========  ======  =========  ====================================================
 
 R is the counter row, ``iif`` mod (``IF_COUNT``/4). Counts are 32 bits and wrap, and drop counts are 64 bits. Unused register bits read as zero and are ignored on writes. A drop count counts every request of port P on interface I that was dropped for rules 5, 6, 9 or 11. Foreign drops are not counted there.
@@ -213,9 +214,11 @@ Every register except DROP_HI lives in the core domain and is reached through a 
 - A read of a core register answers ``pending`` and starts the access. When the value has arrived, the next read of the same address answers ``good`` with the value and frees the result. A read of the same address before then answers ``pending`` again and starts nothing.
 - A read of another address while a read is in flight, and any read while a write is in flight, answers ``busy`` and starts nothing. A read of another address when a result has arrived but not been collected drops that result and starts the new access.
 - A write is posted and answered ``good`` at once. It answers ``busy``, and is lost, while an earlier access is still in flight. An accepted write drops any uncollected read result.
-- A read of DROP_LO returns bits 31:0 and captures bits 63:32 of the same count, which the next read of any DROP_HI address returns at once with status ``good``. Only a ring reset clears the captured half.
+- A DROP_LO read answered ``good`` returns bits 31:0 and captures bits 63:32 of the same count. A read of an owned DROP_HI address returns the captured half at once with status ``good``, whatever the state of the core or of an access, and changes no access or result. Only a ring reset clears the captured half.
 - The data flit of a read answered ``pending``, ``busy`` or ``error`` carries zero.
-- An access to an unknown address, a write to a read-only register, a drop count of an interface that the port does not own, and any access to a core register while the ring side sees the core in reset, answer ``error`` and start nothing.
+- An access to an unknown address, a write to a read-only register, an access to either half of a drop count of an interface that the port does not own, and any access to a core register while the ring side sees the core in reset, answer ``error`` and start nothing, even while another access is in flight, and leave that access and any waiting result as they were.
+
+A core access has its result within 7 ring cycles of the read that starts it.
 
 A core reset or a ring reset clears the ring side's outstanding read, result and write flags, so the first read after either reset starts a new access. Because the ring side sees ``rst_n`` through a synchronizer, an access that starts within 20 ns of an edge of ``rst_n`` may be answered either as in reset or as out of it. A read whose core access is cut by a core reset either returns the right value with ``good`` or answers ``error``, never a wrong value with ``good``.
 
@@ -229,7 +232,8 @@ two staging writes to one row                    the later word wins; a transact
                                                  macro is discarded (error 5)
 a lookup and a commit on one entry               the lookup sees the old entry if it entered its partition
                                                  before the commit, the new one otherwise, at every level
-a commit and an unchecked request                the request keeps its verdict; nothing is counted
+a commit and an unchecked request                the request gets its usual verdict and event, and FORCED
+                                                 does not rise
 a commit forced on a checked request             pass, reason 5, counted in FORCED
 a drop and a ring read of one counter            the read counts every drop that reached the counter before
                                                  the core access and none after it
