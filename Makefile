@@ -23,6 +23,7 @@ help:
 	@echo "make picture-top   redraws the routed top's layout picture"
 	@echo "make signoff       every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make bench-if128   the zeroing test on a copy of the RTL with IF_COUNT 128"
+	@echo "make view-margin   input checks of the timing views against flat timing with the 5% derate"
 	@echo "make hold-classes  hold buffers of a stage database by cause (HOLD_ODB=..., default the routed top)"
 	@echo "make handoff       every hand-off view of both levels in build/handoff, SDC for each mode"
 
@@ -74,3 +75,9 @@ HOLD_ODB ?= build/urpf_top/results/asap7/urpf_top/base/6_final.odb
 .PHONY: hold-classes
 hold-classes:
 	HOLD_CLASSES_ODB=$(HOLD_ODB) openroad -no_init -no_splash -exit scripts/hold_classes.tcl
+
+# Input checks of both levels' timing views against flat timing with the 5% derate, by port group and corner
+.PHONY: view-margin
+view-margin:
+	python3 scripts/view_margin.py lookup
+	python3 scripts/view_margin.py top

@@ -53,8 +53,10 @@ if { $corner eq "SS" } {
   ct_write_register_latency $views/${design}_latency.txt
 }
 
-# The top applies its own 5% on every cell, this partition's view too, so the view leaves out the global
-# derate. The extra 10% on the typical-only SRAMs inside stays.
+# write_timing_model leaves every derate of the session out of the view: the partition's FF view came out
+# byte for byte the same at 0.95 and 1.05 and without the memories' 10%. A parent's derate scales the
+# view's delay arcs but not its setup and hold checks, so the clock insertion and input paths inside
+# those checks carry no OCV.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 

@@ -25,6 +25,16 @@ proc eco_extract { name } {
 }
 define_process_corner -ext_model_index 0 X
 eco_extract 5_eco_before
+
+# PORT BUDGETS ON THE ROUTED TREE
+# The port budgets' reference registers were chosen when the tree was built, and balancing and routing
+# move their clock arrival away from the mean. Sign-off chooses again on the final database, so the
+# constraints are read again on the extracted routes. With the reference of the tree stage the ECO ended
+# at +10.1 ps of setup, where sign-off, with a register of its own choice, read +1.3 ps from scan_in[7]
+# (run record release12-run-1).
+set ::clock_tree_built 1
+read_sdc $::env(URPF_ROOT)/constraints/urpf_top.flow.sdc
+set_propagated_clock [all_clocks]
 stage_report_timing 5_eco_before
 eco_elapsed "extraction and report before"
 

@@ -47,8 +47,10 @@ rename view_set_driving_cell set_driving_cell
 read_spef $spef
 set_propagated_clock [all_clocks]
 
-# The chip applies its own 5% on every cell, this block's view too, so the view leaves out the global
-# derate. The extra 10% on the typical-only memories stays.
+# write_timing_model leaves every derate of the session out of the view: the partition's FF view came out
+# byte for byte the same at 0.95 and 1.05 and without the memories' 10%. A parent's derate scales the
+# view's delay arcs but not its setup and hold checks, so the clock insertion and input paths inside
+# those checks carry no OCV.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
