@@ -23,10 +23,13 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set_dont_touch [all_registers -cells]
+# Hold buffers are not swapped either. The flow's dont_use list holds every HB cell, so the swap took
+# HB4xp67_ASAP7_75t_R for BUFx4_ASAP7_75t_SL, a cell of another footprint (run record release12-run-1).
+set kept [concat [all_registers -cells] [get_cells -quiet hold*]]
+set_dont_touch $kept
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_last_gasp -verbose
-unset_dont_touch [all_registers -cells]
+unset_dont_touch $kept
 set swaps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
