@@ -3,7 +3,7 @@ Integration notes
 
 ``urpf_top`` is the IPv4 reverse-path forwarding block of the line card: four hardened ``urpf_lookup`` partitions, one for each port parser, under a top that holds the update engine and queue, the drop counters, the register ring slave and the port retiming. These notes are for the chip team that places it beside the four port parsers, the control-plane DMA and the register ring. The behaviour at the ports is in the interface specification, and the reasons behind the numbers below are in the plan.
 
-Release 1.1 is built by one ``make signoff`` from a clean checkout at commit ``5849d6e`` (run ``signoff-6``). Every figure in these notes that can change with a build comes from that run. The partition and its views are the same as in the earlier release 1.1 run ``signoff-5`` (commit ``ea6404d``); the top now feeds its memory clocks higher in its tree, with 406 fewer hold buffers. Release 1.0 (commit ``a229a66``, run ``signoff-1``) has the same ports, pins, outline and behaviour, and fewer hold buffers separate the two. Release 1.1 meets every target of its job, flat timing across both levels at every corner among them.
+Release 1.2 is built by run ``signoff-7`` at commit ``1cbab27``: one ``make signoff`` in a clean clone with an empty build folder, which began at ``dfc1681``, was stopped after the top's detailed routing, and was run again at ``1cbab27``, which changes only the top's ECO, keeping every earlier stage. Every figure in these notes that can change with a build comes from that run. Release 1.2 mends the drop counters' zeroing after a core reset (Registers at reset). The partition and its views are the same as in release 1.1 (commit ``5849d6e``, run ``signoff-6``), and the top was built again from synthesis. Releases 1.1 and 1.0 (commit ``a229a66``, run ``signoff-1``) have the same ports, pins, outline and behaviour, apart from that repair, and fewer hold buffers separate 1.0 from the others. Release 1.2 meets every target of release 1.1, flat timing across both levels at every corner among them.
 
 Instantiation
 -------------
@@ -27,31 +27,31 @@ Release figures
      - SIGNOFF PASS, 30 checks passed
    * - worst setup slack at SS, func and shift
      - +35.0 ps func, +3,635 ps shift
-     - +11.6 ps func, +29.6 ps shift
+     - +10.4 ps func, +74.8 ps shift
    * - worst hold slack at FF, func and shift
      - +0.5 ps in both
-     - +2.8 ps in both
+     - +7.9 ps in both
    * - flat timing across both levels
      - --
-     - setup +11.6 ps at SS; hold +15.1 ps at SS, +13.9 ps at TT, +0.5 ps at FF
+     - setup +10.4 ps at SS; hold +7.7 ps at SS, +11.9 ps at TT, +0.5 ps at FF
    * - port register skew (limit 50 ps)
      - 41.2 ps
-     - 26.1 ps
+     - 29.2 ps
    * - mean ``clk`` insertion delay, SS and FF
      - 298.1 ps, 188.1 ps
-     - 441.4 ps, 289.0 ps
+     - 452.5 ps, 297.3 ps
    * - ``ring_clk`` insertion delay over its 180 registers, SS and FF
      - --
-     - 126.9 to 137.8 ps, 77.6 to 88.9 ps
+     - 121.9 to 136.3 ps, 73.1 to 86.0 ps
    * - static IR drop, worst rail
      - 0.63% (4.4 mV, limit 1.0%)
      - 1.86% (13.0 mV, limit 2.0%)
    * - power at TT, bench workload
      - 51.8 mW, 46.9 mW of it in the SRAMs
-     - 254.1 mW for the block, 238.9 mW of it in the partitions and SRAMs
+     - 254.3 mW for the block, 238.9 mW of it in the partitions and SRAMs
    * - placed cells
      - 9,004
-     - 25,508, and 61,524 for the block
+     - 25,376, and 61,392 for the block
    * - DRC, LVS
      - clean
      - clean, four partitions merged
@@ -80,7 +80,7 @@ Checklist
    * - power
      - VDD and VSS on the block's M9 straps, fed by bumps as assumed under Power, or a new IR analysis.
    * - views
-     - ``make handoff`` after ``make signoff`` (Hand-off views).
+     - ``make handoff`` after ``make signoff`` (Hand-off views). The Liberty views' input checks carry no OCV, so time the block's input paths flat or add the margins under What the views rest on.
    * - software
      - After every core reset, reload the tables, then set ENABLE (Registers at reset).
 
@@ -185,7 +185,7 @@ chains      clock         content                                               
 
 Each partition has four chains on ``clk``, stitched by clock branch: chains 0 and 1 (516 flops each) hold the registers on the free-running tree, and chains 2 and 3 (529 each) those behind the clock gates, each starting on the free-running flop nearest its scan input, so that each crosses between the trees once. Chain *k* of the block is two flops longer than the partition chain inside it. The scan shift check therefore runs on both levels: on the partition alone (4 chains) and on the block (24 chains, which contain every partition's four), 28 chains in its logs but 24 at the block's pins. No chain is planned longer than 700 flops.
 
-ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 2, 3, 6, 7, 10, 11, 14, 15, 17, 19, 21 and 22 invert, and the others do not (own check ``scan_shift``, run ``signoff-6``).
+ASAP7's scan flip-flop has only an inverted output, so a chain inverts a pattern when it holds an odd number of inversions, flops and any inverter that repair put on a chain net. Polarity by chain: chains 2, 3, 6, 7, 10, 11, 14, 15, 17, 19, 21 and 22 invert, and the others do not (own check ``scan_shift``, run ``signoff-7``).
 
 To shift, hold ``scan_en`` high and drive both clocks at 100 MHz on their own pins. The two clocks need no phase relation. There is no ``test_mode`` pin. With ``scan_en`` high every clock gate is open (its test enable takes ``scan_en``) and the memory wrappers hold chip enable and write enable low, so no memory is read or written during shift. The memories are on no chain and have no bypass, so in a capture cycle (``scan_en`` low, timed by the functional mode) they act on whatever the chains loaded. The resets are synchronous, so their pins need no particular level during shift.
 
@@ -299,7 +299,60 @@ Built but read by no step: the partition's netlist and mode SDCs, and every view
 
 What the views rest on:
 
-- Each Liberty view is written in a session with only its own corner loaded, from the functional SDC with every driving cell ignored, so the arcs have ideal drivers and the fast view keeps fast delays. The views leave out the 5% derate, which the chip applies to them as to its other cells, and keep the 10% on the memories.
+- Each Liberty view is written in a session with only its own corner loaded, from the functional SDC with every driving cell ignored, so the arcs have ideal drivers and the fast view keeps fast delays. The installed ``write_timing_model`` leaves every derate of its session out of the view (the partition's FF view came out byte for byte the same at 0.95 and 1.05, and without the memories' 10%), so the views carry no derate at all.
+- A parent's ``set_timing_derate`` scales a view's delay arcs but not its setup and hold check arcs. An input's check holds the clock insertion to the capturing register and the path from the pin to it, so timed through the views with the 5% derate every input check reads optimistic against flat timing with that derate, by the figures below (``make view-margin`` on run ``signoff-7``, each input at 0 ps from its clock port). The FF views add more at hold, because the early capacitances they are written from also speed the capturing clock. The chip must time the block's input paths flat on the netlists and SPEF, as the project's flat timing check does, or add these margins to the views' input checks.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - inputs of ``urpf_top``
+       - setup at SS
+       - hold at SS
+       - hold at TT
+       - hold at FF (of it, from the early capacitances)
+     * - ``req0`` to ``req3``, valid and data
+       - 29.0 to 35.5 ps
+       - 26.7 to 32.9 ps
+       - 20.1 to 24.4 ps
+       - 24.4 to 30.1 ps (7.2 to 10.4 ps)
+     * - ``upd_valid``, ``upd_data``
+       - 32.6 to 34.2 ps
+       - 27.8 to 33.5 ps
+       - 21.2 to 25.3 ps
+       - 30.3 to 32.0 ps (11.4 to 12.5 ps)
+     * - ``rst_n``
+       - 29.6 ps
+       - 28.7 ps
+       - 21.3 ps
+       - 24.4 ps (6.8 ps)
+     * - ``scan_in[0]`` to ``scan_in[22]``
+       - 39.8 ps
+       - 31.2 ps
+       - 23.6 ps
+       - 32.8 ps (13.2 ps)
+     * - ``ring_in_valid``, ``ring_in_data``
+       - 32.2 to 41.7 ps
+       - 8.6 to 10.4 ps
+       - 6.4 to 8.0 ps
+       - 8.6 to 10.0 ps (3.4 to 3.5 ps)
+     * - ``ring_rst_n``
+       - 36.4 ps
+       - 10.0 ps
+       - 7.4 ps
+       - 9.7 ps (3.4 ps)
+     * - ``ring_id``
+       - 10.8 ps
+       - 9.4 ps
+       - 7.0 ps
+       - 9.7 ps (3.7 ps)
+     * - ``scan_in[23]``
+       - 10.3 ps
+       - 9.2 ps
+       - 6.8 ps
+       - 9.0 ps (3.2 ps)
+
+  The top's own sign-off reads the partitions through their views in the same way. At the partition's inputs the views read setup at SS 14.8 to 22.6 ps and hold at FF 15.6 to 21.1 ps (5.8 to 9.1 ps of it from the early capacitances) better than flat timing with the derate (run ``signoff-7``). The project's flat timing check reads those paths across both netlists with the derate.
 - A Liberty view has one table for each clock-to-output arc, and the installed OpenROAD's ``write_timing_model`` fills it from the late analysis. Within one corner the late analysis differs from the early one by the cells' input capacitance ranges (about 20% wide on ASAP7), by 11 to 17 ps on the partition's outputs at FF. The FF views, which serve hold, are therefore written from copies of the cell libraries whose ranges end at their lower value, and carry the early arrivals. The SS and TT views carry the late ones: setup is right at every corner, and hold read through the SS or TT view at a path leaving a partition is optimistic by up to about 5% of the partition's clock-to-output delay (flat timing read -10.5 ps at SS where the SS view read +14.6 ps, run ``signoff-3``). The project's flat timing check reads hold at SS, TT and FF across both netlists for that reason, and a chip that times hold at SS or TT on these views should do the same or add that margin.
 - ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 - The netlists carry no supply pins. The top's netlist instantiates ``urpf_lookup`` four times, so a flat analysis needs both levels' netlists and the partition's SPEF read under each instance path.
@@ -352,6 +405,7 @@ Known limits
 
   Setting ``WAIT`` to 0 avoids it, and no request is then ever passed unchecked. The cost falls on the update stream. The committed transaction still answers every lookup from its staging rows, but the engine holds the next transaction until every row is written, that is for as long as the flood lasts, with no bound. The queue takes at most 2,052 more words (2,048 in the macro and two in each buffer), and then ``upd_ready`` stays low until the flood ends. A nonzero ``WAIT`` (at most 65,535) instead starts the next transaction at most ``WAIT`` + 27 cycles after the first request that sees each commit, and a two-word transaction then commits at most ``WAIT`` + 30 cycles after it. The cost is at most one unchecked request per port and transaction, at most 15,300 a second on a flooded port at 65,535. These bounds are derived from the RTL's wait rule and pipeline depth, not measured.
 - A ring access within 20 ns of an edge of ``rst_n`` may be answered either as in reset (status error) or as out of it, because the ring side sees the core reset through two ``clk`` stages and a two-stage ``ring_clk`` synchronizer. A read whose core access is cut by a core reset returns either the right value with status good or status error, never a wrong value with good.
-- The partition's timing views model each data input by scalar setup and hold checks found with an ideal transition at the pin, while the first cell inside (often a hold buffer) slows as the transition grows: a 372 ps transition cost one path 132 ps of setup that the view did not show (run record ``signoff-4``). The top's flow holds every partition data pin within 60 ps through copies of the views with that max_transition, and at sign-off's extraction the pins see at most 58.6 ps (run ``signoff-5``). The hand-off views carry no such limit, and a parent must keep the transition at those pins as low.
+- The Liberty views' input setup and hold checks carry no OCV, and the FF views' hold checks also take the capturing clock early, so timing through the views reads every input check optimistic (What the views rest on).
+- The partition's timing views model each data input by scalar setup and hold checks found with an ideal transition at the pin, while the first cell inside (often a hold buffer) slows as the transition grows: a 372 ps transition cost one path 132 ps of setup that the view did not show (run record ``signoff-4``). The top's flow holds every partition data pin within 60 ps through copies of the views with that max_transition, and at sign-off's extraction at SS the pins see at most 60.03 ps (``gen_port[0].u_lookup/scan_in[3]``, run ``signoff-7``). The hand-off views carry no such limit, and a parent must keep the transition at those pins as low.
 - The partition's ``clk`` pin is 28.0 fF in its SS view (13.3 fF in run ``signoff-2``), since five SRAMs are fed from the clock port's net through a buffer about 160 um from the pin.
 - The kit's SRAM macros (fakeram7_256x32, fakeram_256x64, fakeram7_64x256, fakeram7_2048x39, fakeregfile_64x64) have abstracts and typical-only Liberty views but no layout. Both GDS files hold them as empty cells, so the chip must merge the memories' real layouts and run DRC and LVS again. Every timing, power and IR figure that rests on them is an estimate, and timing carries 10% on their delays and checks.

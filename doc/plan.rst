@@ -189,14 +189,14 @@ Size
 The requirements estimated about 22,000 placed cells per partition and 12,000 at the top. The first placements (runs ``lookup-place-1`` and ``top-place-1``) measured far other figures, and we correct the planned size to them:
 
 ===============  ==========  ==========  ============  ============  ============  ============
-level            estimate    corrected   first placed  routed 1.0    routed 1.1    flip-flops
+level            estimate    corrected   first placed  routed 1.0    routed 1.2    flip-flops
 ===============  ==========  ==========  ============  ============  ============  ============
 ``urpf_lookup``  22,000      8,000       8,054         12,407        9,004         2,090
-``urpf_top``     12,000      22,000      22,449        27,014        25,508        4,259
-block            100,000     55,000      54,665        76,642        61,524        12,619
+``urpf_top``     12,000      22,000      22,449        27,014        25,376        4,259
+block            100,000     55,000      54,665        76,642        61,392        12,619
 ===============  ==========  ==========  ============  ============  ============  ============
 
-The routed columns come from runs ``signoff-1`` (release 1.0) and ``signoff-6`` (release 1.1) and include the hold buffers: about 3,900 in each partition and 3,650 at the top in release 1.0, 648 in each partition and 1,730 at the top in release 1.1, which takes them out at their cause (Clock trees).
+The routed columns come from runs ``signoff-1`` (release 1.0) and ``signoff-7`` (release 1.2) and include the hold buffers: about 3,900 in each partition and 3,650 at the top in release 1.0, 648 in each partition and 1,570 at the top in release 1.2, which takes them out at their cause (Clock trees).
 
 The partition holds every function of the plan, so we correct its planned size to about 8,000 cells rather than add logic. Its flops are the staging rows (1,056), the pipeline and the port registers. The top is larger than planned because the drop counters keep an 8-bit low count for each of the 256 interfaces (2,048 flops), and because a quarter of its synthesized cells are buffers. ``IF_COUNT`` moves both figures the wrong way: 128 would halve the low counts and shrink the top toward 12,000, but it would also shrink the mask select and take the partitions further from their estimate, and the block total further from 100,000. We keep ``IF_COUNT`` at the planned 256, which gives every port 64 interfaces and the full mask width. The corrected plan is about 8,000 cells per partition and 22,000 at the top, about 55,000 in all.
 

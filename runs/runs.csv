@@ -38,3 +38,7 @@ signoff-5,2026-12-26,ea6404d,urpf_top,final (make signoff),10.3,0,2.6,0,0,3947
 top-memory-clock-1,2026-12-26,scratch variant c of 87154d9,urpf_top,global route (variant),-0.8,-0.8,-3.8,0,,3884
 signoff-6,2026-12-26,5849d6e,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
 signoff-6,2026-12-26,5849d6e,urpf_top,final (make signoff),11.6,0,2.8,0,0,3903
+release12-run-1,2026-12-26,scratch 9c8f204 with the drop counter of cfe4c66,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
+release12-run-1,2026-12-26,scratch 9c8f204 with the drop counter of cfe4c66,urpf_top,final (make signoff; goals failed),1.3,0,7.6,0,0,3891
+signoff-7,2026-12-26,1cbab27,urpf_lookup,final (make signoff),35.0,0,0.5,0,0,1434
+signoff-7,2026-12-26,1cbab27,urpf_top,final (make signoff),10.4,0,7.9,0,0,3891
