@@ -21,16 +21,16 @@ urpf_top,bench_lookups_per_cycle,4
 urpf_top,bench_max_latency_cycles,15
 urpf_top,bench_workload_end_ns,7252
 urpf_top,bench_workload_start_ns,2891
-urpf_top,cell_area_um2,3903.26
+urpf_top,cell_area_um2,3891.26
 urpf_top,core_area_um2,104928
 urpf_top,die_area_um2,106552
 urpf_top,excepted_endpoints,672
 urpf_top,exceptions,10
-urpf_top,hold_slack_ns,0.002838
+urpf_top,hold_slack_ns,0.007858
 urpf_top,max_delays_ns,1
 urpf_top,period_ns,1
-urpf_top,power_mw,254.149
-urpf_top,setup_slack_ns,0.011612
-urpf_top,synth_cells,22042
+urpf_top,power_mw,254.288
+urpf_top,setup_slack_ns,0.010448
+urpf_top,synth_cells,22026
 urpf_top,timed_endpoints,19332
-urpf_top,wire_length_um,287588
+urpf_top,wire_length_um,282564
