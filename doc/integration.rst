@@ -401,7 +401,7 @@ A core reset puts every core register to its reset value. A ring reset changes n
 Known limits
 ------------
 
-- Forced commits (the design review, S1). A port that presents checked requests in every cycle, all of which use one table macro but never the row that a commit changes, keeps that row from being written. A flood from one /8 with a request in every cycle, while another level-0 row changes, does this. ``WAIT`` cycles after the commit has passed the last table stage, one request of that port gives up its table reads for the write, passes with reason 5 (not checked) and is counted in FORCED. Two forced requests of a port are at least ``WAIT`` + 20 cycles apart, so at the reset value of 1,024 that is at most 958,000 requests a second on a flooded port while updates flow.
+- Forced commits (the design review, S1). A port that presents checked requests in every cycle, all of which use one table macro but never the row that a commit changes, keeps that row from being written. A flood from one /8 with a request in every cycle, while another level-0 row changes, does this. ``WAIT`` cycles after the commit has passed the last table stage, one request of that port gives up its table reads for the write, passes with reason 5 (not checked) and is counted in FORCED. Two forced requests of a port are at least ``WAIT`` + 19 cycles apart, so at the reset value of 1,024 that is at most 959,000 requests a second on a flooded port while updates flow. When the forced request writes the commit's last unwritten row itself, the next forced request follows ``WAIT`` + 20 cycles later if that row is a level-0 row and ``WAIT`` + 30 if it is a mask row. The slot is forced on the rows still unwritten in the cycle before it is chosen, so when another request leaves the last row's macro idle in the very cycle of the choice, that row is written at once, the slot is forced all the same, and the next transaction starts one cycle sooner. For a level-0 row, that is an unchecked request directly ahead of the forced one on the port. For a mask row, it is a request that does not read that mask table, 11 cycles ahead of the forced one, and such a request 10 to 6 cycles ahead gives ``WAIT`` + 20 to ``WAIT`` + 24. Both give ``WAIT`` + 19. No pair comes closer while ``WAIT`` is unchanged, since a commit's last row is written at the earliest in the cycle in which its slot is chosen, and the next transaction cannot start, commit and be forced sooner than when it is already queued. A probe simulation that is not part of the repository showed each of these spacings with a /8 flood on every port and two queued transactions, at ``WAIT`` 1, 2, 7, 20 and 300 for a mask row and 1 and 20 for a level-0 row, and random traffic with a continuous update stream at ``WAIT`` 1 and 2 (30 seeds each, about 41,000 pairs of forced requests) came no closer than ``WAIT`` + 19.
 
   Setting ``WAIT`` to 0 avoids it, and no request is then ever passed unchecked. The cost falls on the update stream. The committed transaction still answers every lookup from its staging rows, but the engine holds the next transaction until every row is written, that is for as long as the flood lasts, with no bound. The queue takes at most 2,052 more words (2,048 in the macro and two in each buffer), and then ``upd_ready`` stays low until the flood ends. A nonzero ``WAIT`` (at most 65,535) instead starts the next transaction at most ``WAIT`` + 27 cycles after the first request that sees each commit, and a two-word transaction then commits at most ``WAIT`` + 30 cycles after it. The cost is at most one unchecked request per port and transaction, at most 15,300 a second on a flooded port at 65,535. These bounds are derived from the RTL's wait rule and pipeline depth, not measured.
 - A ring access within 20 ns of an edge of ``rst_n`` may be answered either as in reset (status error) or as out of it, because the ring side sees the core reset through two ``clk`` stages and a two-stage ``ring_clk`` synchronizer. A read whose core access is cut by a core reset returns either the right value with status good or status error, never a wrong value with good.

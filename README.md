@@ -92,7 +92,7 @@ The specification, the protocol models, the RTL of both levels with its testbenc
 - The forced commit that a flood from one /8 at line rate can still cause (design review, S1). Setting `WAIT` to 0 avoids it at the cost of a stalled update stream for as long as the flood lasts (integration notes, Known limits).
 - The top's setup slack at SS is +10.4 ps. The ECO stage routes every wire again (-17.1 ps routed in this run), and 19 threshold swaps close the rest, so a later change to the top may need more than one ECO round.
 - The Liberty views of both levels carry no OCV on their input setup and hold checks: the installed `write_timing_model` writes no derate into a view, and a parent's derate does not reach its checks. Timed through the views with the 5% derate, the top's input checks read up to 41.7 ps of setup at SS and up to 32.8 ps of hold at FF better than flat timing, and the partition's 22.6 and 21.1 ps; the FF views add 3 to 13 ps of that at hold without any derate, from the early capacitances they are written from (integration notes, What the views rest on; `make view-margin`, run `signoff-7`). The chip must time the block's input paths flat or add these margins. The top's own sign-off reads the partitions through such views, and the own flat timing check reads those paths across both netlists in its stead.
-- The forced slot is fixed by the commit's age, so when a gap or an unchecked request in the slot before it lets the last row be written, the next checked request is still forced: one unchecked request per commit and port as specified, though not needed (seen in a probe simulation, not in the bench).
+- The forced slot is fixed by the commit's age, so when a gap or an unchecked request in the slot before it lets the last row be written, the next checked request is still forced: one unchecked request per commit and port as specified, though not needed (seen in a probe simulation, not in the bench). When that row is written in the very cycle in which the slot is chosen, the next transaction also starts a cycle sooner, so two forced requests of a port can be `WAIT` + 19 cycles apart (integration notes, Known limits).
 - After the ECO, the flow and sign-off's extraction read 60.03 ps of transition at the partition pin `gen_port[0].u_lookup/scan_in[3]` against the flow's own limit of 60 ps for partition data pins (sign-off's limit is 320 ps).
 
 ## Layout of the repository
