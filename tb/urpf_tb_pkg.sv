@@ -2601,13 +2601,17 @@ package urpf_tb_pkg;
         default: begin
           build_raw_row(0, root, 256'h0000);
           build_raw_row(9, set, random_mask());
-          word = build_words[variant == 2 ? 2 : 3];
+          // variants 0 and 1 set the ends of a data word's bits 63:38; 2 to 4 set a header's bit 8,
+          // bit 31 or one of bits 30:9
+          word = build_words[variant >= 2 ? 2 : 3];
           case (variant)
             0: word[38] = 1'b1;
             1: word[63] = 1'b1;
-            default: word[8 + random_below(24)] = 1'b1;
+            2: word[8] = 1'b1;
+            3: word[31] = 1'b1;
+            default: word[9 + random_below(22)] = 1'b1;
           endcase
-          build_words[variant == 2 ? 2 : 3] = word;
+          build_words[variant >= 2 ? 2 : 3] = word;
         end
       endcase
       build_push(code);
@@ -2703,8 +2707,9 @@ package urpf_tb_pkg;
 
       note("malformed update transactions, each error code");
       for (int code = 1; code <= 6; code++) begin
-        for (int variant = 0; variant < 4; variant++) begin
-          if (code != 4 && variant > 2) continue;
+        for (int variant = 0; variant < 5; variant++) begin
+          if (code != 6 && variant > 3) continue;
+          if (code != 4 && code != 6 && variant > 2) continue;
           if ((code == 1 || code == 5) && variant > 0) continue;
           if ((code == 2 || code == 3) && variant > 1) continue;
           send_malformed(code, variant);

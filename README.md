@@ -8,7 +8,7 @@ The routed top of run `signoff-7`, drawn by `make picture-top` without the suppl
 
 ## Status
 
-**Release 1.2, at commit `1cbab27` (run `signoff-7`): SIGNOFF PASS at both levels, and every own check passes.** Release 1.2 is release 1.1 with the drop counter repair (Changes in release 1.2). Run `signoff-7` started `make signoff` on a clean clone of `dfc1681` with an empty build folder, built and signed off the partition and took the top through detailed routing. Its ECO stage would have stopped on its own guard, so the run was stopped there, the clone was fast-forwarded to `1cbab27`, which changes only the ECO's swap session, and `make signoff` ran again in the same build. It kept every stage whose inputs were unchanged and ran the top's ECO, GDS and views, `signoff run` on both levels and the own checks at `1cbab27`. `signoff run` passed at both levels with every release 1.1 goal, which release 1.2 keeps, and the own checks (scan shift, reset, flat timing across both levels at SS, TT and FF, targets) pass. Every 1.2 figure in the next table comes from `signoff-7`. Commits after `1cbab27` change documents, records and analysis scripts only. The partition is the same as in release 1.1. **Release 1.1, at commit `5849d6e` (run `signoff-6`), and release 1.0, at commit `a229a66` (run `signoff-1`), are signed off with every own check passing,** and each stays buildable from its commit, with the drop counter fault that release 1.2 mends. The runs between them and their failures are in the run records (`signoff-2` to `signoff-6`, `release12-run-1`).
+**Release 1.2, at commit `1cbab27` (run `signoff-7`): SIGNOFF PASS at both levels, and every own check passes.** Release 1.2 is release 1.1 with the drop counter repair (Changes in release 1.2). Run `signoff-7` started `make signoff` on a clean clone of `dfc1681` with an empty build folder, built and signed off the partition and took the top through detailed routing. Its ECO stage would have stopped on its own guard, so the run was stopped there, the clone was fast-forwarded to `1cbab27`, which changes only the ECO's swap session, and `make signoff` ran again in the same build. It kept every stage whose inputs were unchanged and ran the top's ECO, GDS and views, `signoff run` on both levels and the own checks at `1cbab27`. `signoff run` passed at both levels with every release 1.1 goal, which release 1.2 keeps, and the own checks (scan shift, reset, flat timing across both levels at SS, TT and FF, targets) pass. Every 1.2 figure in the next table comes from `signoff-7`. Commits after `1cbab27` change documents, records, analysis scripts and one bench test only (Since release 1.2). The partition is the same as in release 1.1. **Release 1.1, at commit `5849d6e` (run `signoff-6`), and release 1.0, at commit `a229a66` (run `signoff-1`), are signed off with every own check passing,** and each stays buildable from its commit, with the drop counter fault that release 1.2 mends. The runs between them and their failures are in the run records (`signoff-2` to `signoff-6`, `release12-run-1`).
 
 The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, and the partition's register clock latency) are gathered by `make handoff` after `make signoff`. The integration notes list them with what each was built from and which step read it, together with the chip team's checklist and the known limits.
 
@@ -46,6 +46,10 @@ The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, 
 | mutants caught | 85% all, 70% control | 90% and 100% at both levels | 90% and 100% at both levels | signoff `mutants` |
 
 Timing, power and IR figures that rest on the fakeram views are estimates, because those views are typical only, and the kit's memories have no layout, so both GDS files hold them as empty cells. The top's IR drop is analysed against an assumed bump array (plan, Power), and the sign-off analysis draws each partition's whole current at the middle of its supply pins, where the top places an M6 strap pair. "Unchanged" marks a figure that the release 1.1 and 1.2 flows do not touch and that their runs reproduce.
+
+### Since release 1.2
+
+- The bench test `errors` sets a header's reserved bits 8 and 31 each in a transaction of its own, and one of bits 30:9 in a third, where it set one random bit of 31:8. With the engine's header check narrowed to bits 31:9, the bench at `1cbab27` passed `test=errors` at seeds 1 to 12 and the new one fails it at seeds 1, 2 and 9 (probe builds outside the repository). The RTL is unchanged.
 
 ### Changes in release 1.2
 
